@@ -1,0 +1,29 @@
+{
+  "top": "barometer_uge",
+  "files": [
+    "rtl/uge_pkg.sv",
+    "rtl/barometer_uge.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.833, "target_ns": 0.833},
+    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
+  "bench": {
+    "top": "barometer_uge_tb",
+    "files": ["tb/barometer_uge_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/uge_model.py",
+  "macros": ["fakeram_256x128"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/barometer_uge.sdc"]},
+  "goal": {"figure": "bench_sweep_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

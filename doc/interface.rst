@@ -1,0 +1,350 @@
+Barometer-UGE interface
+=======================
+
+Barometer-UGE takes compressed beamforming reports from the MAC receive path,
+stores one steering vector per station and tone, correlates every pair of the
+16 stations over 256 tones, and sends groups of mutually orthogonal stations
+to the transmit beamformer. This note gives what is seen at the ports and in
+the registers, exactly enough to build a model or a testbench from it.
+
+Ports
+-----
+
+========================= ===== ===== ======== =====================================================
+Port                      Dir   Width Clock    Meaning
+========================= ===== ===== ======== =====================================================
+``core_clk``              in    1              compute clock, 833 ps
+``core_rst_n``            in    1     core_clk synchronous reset of the core domain, active low
+``hclk``                  in    1              fabric clock, 2.5 ns, asynchronous to ``core_clk``
+``hresetn``               in    1     hclk     synchronous reset of the fabric domain, active low
+``fb_tvalid``             in    1     core_clk AXI4-Stream valid
+``fb_tready``             out   1     core_clk AXI4-Stream ready
+``fb_tdata``              in    64    core_clk packed angle records
+``fb_tuser``              in    13    core_clk [3:0] station, [11:4] tone count minus one, [12] first beat
+``fb_tlast``              in    1     core_clk last beat of a report
+``grp_valid``             out   1     core_clk group mask valid
+``grp_ready``             in    1     core_clk beamformer ready
+``grp_mask``              out   16    core_clk bit s set for station s
+``grp_last``              out   1     core_clk last group of a sweep
+``hsel``                  in    1     hclk     AHB-Lite slave select
+``haddr``                 in    8     hclk     byte address
+``htrans``                in    2     hclk     transfer type
+``hwrite``                in    1     hclk     write
+``hsize``                 in    3     hclk     transfer size
+``hwdata``                in    32    hclk     write data
+``hready``                in    1     hclk     bus ready
+``hreadyout``             out   1     hclk     slave ready
+``hrdata``                out   32    hclk     read data
+``hresp``                 out   1     hclk     always OKAY (0)
+``scan_in``               in    8              scan chain inputs
+``scan_out``              out   8              scan chain outputs, low until the chains are stitched
+``scan_en``               in    1              scan shift enable, low in functional mode
+``test_mode``             in    1              test mode, low in functional mode
+========================= ===== ===== ======== =====================================================
+
+Every output is driven by a register. No input reaches an output through
+logic alone. The ``fb_`` and ``grp_`` ports are sampled on the rising edge of
+``core_clk``, the AHB ports on the rising edge of ``hclk``.
+
+Feedback reports
+----------------
+
+A report carries the angles of one station for tones 0 to N-1, where N is
+``fb_tuser[11:4] + 1`` (1 to 256). Each tone is a 48-bit record:
+
+============ ====== ===========================================
+Bits         Field  Meaning
+============ ====== ===========================================
+[8:0]        phi11  phase of element 0, 9 bits
+[17:9]       phi21  phase of element 1, 9 bits
+[26:18]      phi31  phase of element 2, 9 bits
+[33:27]      psi21  rotation between elements 0 and 1, 7 bits
+[40:34]      psi31  rotation onto element 2, 7 bits
+[47:41]      psi41  rotation onto element 3, 7 bits
+============ ====== ===========================================
+
+The records are packed LSB first into a stream of beats, four tones in three
+beats: tone t starts at stream bit 48t, and beat i holds stream bits
+64i+63 to 64i. A report has E = ceil(3N/4) beats. Bits beyond the last
+record in the last beat are ignored.
+
+The first beat of a report has ``fb_tuser[12]`` set and gives the station and
+tone count. ``fb_tuser`` is ignored on the other beats, except bit 12. A
+report writes tones 0 to N-1 of its station with the decompressed vectors, and
+then tones N to 255 with zero vectors, so that a station's stored vectors
+always come from one report.
+
+Malformed reports are handled as follows, and each case is counted in a
+status register.
+
+- ``fb_tlast`` on beat k < E (short report): tones whose 48 bits were all
+  received are written, and every later tone is written with zeros. Counted
+  in ``SHORT_REPORTS``.
+- No ``fb_tlast`` on beat E (long report): the report is complete at beat E.
+  Following beats are accepted and dropped up to and including the one with
+  ``fb_tlast``. Counted in ``LONG_REPORTS``.
+- A beat with ``fb_tuser[12]`` set while a report is open closes the open
+  report as a short report and then opens a new one. This covers a MAC that
+  was reset in the middle of a report.
+- A beat with ``fb_tuser[12]`` clear while no report is open is accepted and
+  dropped. Counted in ``ORPHAN_BEATS``. After ``core_rst_n`` alone, the rest
+  of a report that the MAC had started is dropped this way.
+
+The report interface writes one tone every two ``core_clk`` cycles, so a
+report of any length occupies the banks for 512 cycles plus a short pipeline
+latency. ``fb_tready`` falls as its input buffer fills, so the MAC sees about
+three beats accepted every eight cycles during a report.
+
+Steering vectors
+----------------
+
+Angle codes step by pi/256 with a half-step offset. A phi code p (0 to 511)
+stands for (p + 0.5) pi/256, and a psi code q (0 to 127) for
+(q + 0.5) pi/256. All sines and cosines come from one quarter-wave table of
+128 unsigned 10-bit entries:
+
+    S[k] = min(round(1024 sin((k + 0.5) pi / 256)), 1023),  k = 0 .. 127
+
+where round goes to the nearest integer, ties away from zero. For example
+S[0] = 6, S[1] = 19, S[124] = 1023 and S[127] = 1023.
+
+For a psi code q, sin(psi) = S[q] and cos(psi) = S[127 - q]. For a phi code
+p with quadrant u = p[8:7] and index k = p[6:0]:
+
+======== ============ ============
+u        cos(phi)     sin(phi)
+======== ============ ============
+0        S[127-k]     S[k]
+1        -S[k]        S[127-k]
+2        -S[127-k]    -S[k]
+3        S[k]         -S[127-k]
+======== ============ ============
+
+The vector is
+
+    v = [e^(j phi11) c21 c31 c41,  e^(j phi21) s21 c31 c41,  e^(j phi31) s31 c41,  s41]
+
+with cXY = cos(psiXY) and sXY = sin(psiXY). It is formed from unsigned
+magnitudes at a scale of 1024, so every intermediate value is a 10-bit
+unsigned number and every product of two of them is a 20-bit unsigned number.
+Let r10(a, b) = (a b + 512) >> 10, the product rounded to nearest with ties
+away from zero and kept at a scale of 1024:
+
+    m34 = r10(c31, c41)
+    m0  = r10(c21, m34)
+    m1  = r10(s21, m34)
+    m2  = r10(s31, c41)
+    m3  = s41
+
+The outputs are at a scale of 128. For element e = 0, 1, 2 with magnitude
+m_e and phase phi, I = out(cos(phi), m_e) and Q = out(sin(phi), m_e), where
+for a signed table value c:
+
+    out(c, m) = sign(c) * min((|c| m + 4096) >> 13, 127)
+
+Element 3 is real: I = min((m3 + 4) >> 3, 127) and Q = 0. These are the ten
+products of the decompressor (one for m34, three for m0 to m2, six for the
+outputs), each rounded once with ties away from zero. The saturation to
++/-127 keeps a dominant element from wrapping to -128. The results are 8-bit
+two's complement numbers.
+
+Element e of a station is stored at bits 16e+15 to 16e of its 64-bit vector,
+with I in the low byte. Bank b holds station 2b in bits 63:0 and station
+2b+1 in bits 127:64 of the word at address t (the tone).
+
+Correlation and orthogonality
+-----------------------------
+
+A sweep computes, for every pair of stations (i, j) with i <= j,
+
+    C(i, j) = sum over t = 0..255 and e = 0..3 of conj(a_e(t)) b_e(t)
+
+with a the vector of station i and b that of station j, so
+Re = aI bI + aQ bQ and Im = aI bQ - aQ bI. The sums are exact. Each
+component fits in 27-bit two's complement (the largest magnitude is
+256 x 4 x 2 x 127 x 127 < 2^25). The norm of station i is n_i = Re C(i, i).
+
+Each result is then windowed with the register ``WINDOW`` (w, 0 to 11):
+
+    win(x) = clamp(x >>> w, -32768, 32767)
+
+where >>> is an arithmetic shift right (truncation toward minus infinity).
+Stations i < j are orthogonal when
+
+    (win(Re C)^2 + win(Im C)^2) * 2^16 <= T * win(n_i) * win(n_j)
+
+with T the 16-bit unsigned ``THRESHOLD``. The left side is at most 2^47 and
+the right side below 2^46, so a 48-bit unsigned compare is exact. A station
+whose vectors are all zero has a norm of zero and is orthogonal to every
+station.
+
+Groups
+------
+
+The former walks the 16 slots of the priority list in order, slot 0 first.
+The station in a slot is skipped when it is disabled in ``ENABLE`` or already
+placed (a station named in several slots counts once). Otherwise it opens a
+new group and is placed. The later slots are then walked in order, and each
+enabled station not yet placed joins the group when it is orthogonal to every
+member and the group has fewer members than ``GROUP_SIZE``. A station named in
+no slot is never placed.
+
+The groups leave in the order in which they were opened, one mask per
+transfer on the ``grp_`` link (``grp_valid`` held with a stable mask until
+``grp_ready``). The last mask of a sweep has ``grp_last`` set. A sweep that
+forms no group sends one mask of zero with ``grp_last`` set. The sweep is over
+when its last mask is accepted.
+
+Registers
+---------
+
+The registers sit on the AHB-Lite port on ``hclk``. Addresses are byte
+addresses of 32-bit words, and ``haddr[1:0]`` and ``hsize`` are ignored:
+every access reads or writes the whole word. Reads of unmapped addresses
+return zero, and writes to them or to read-only fields have no effect.
+
+======= ================ ==== =========== =========================================================
+Address Name             Type Reset       Fields
+======= ================ ==== =========== =========================================================
+0x00    CTRL             W    0           [0] START: write 1 to start a sweep; reads 0
+0x04    STATUS           R/W  see below   [0] BUSY, [1] FILL, [2] CORE_RESET, [3] REPORT_OPEN,
+                                          [8] START_CANCELLED (write 1 to clear)
+0x08    ENABLE           R/W  0x0000      [15:0] station enables
+0x0C    GROUP_SIZE       R/W  3           [1:0] largest group size minus one
+0x10    THRESHOLD        R/W  0x1000      [15:0] T
+0x14    WINDOW           R/W  8           [3:0] w; values above 11 act as 11
+0x18    PRIORITY_LO      R/W  0x76543210  slot s (0 to 7) in bits 4s+3 to 4s
+0x1C    PRIORITY_HI      R/W  0xFEDCBA98  slot s (8 to 15) in bits 4(s-8)+3 to 4(s-8)
+0x20    REFUSED_STARTS   R    0           [15:0] starts refused because a sweep was pending
+0x24    SHORT_REPORTS    R    0           [15:0] reports ended early
+0x28    LONG_REPORTS     R    0           [15:0] reports ended late
+0x2C    ORPHAN_BEATS     R    0           [15:0] beats dropped outside a report
+0x30    SWEEPS           R    0           [15:0] sweeps whose last mask was accepted
+0x40    ORTH0 to ORTH3   R    0           orthogonality bits of the last sweep, see below
+0x60    NORM0 to NORM7   R    0           norm windows of the last sweep, see below
+======= ================ ==== =========== =========================================================
+
+ORTH0 to ORTH3 (0x40, 0x44, 0x48, 0x4C) hold the 120 orthogonality bits of
+the cross pairs in row order, (0,1), (0,2) to (0,15), (1,2) to (14,15). Pair k
+is bit k mod 32 of ORTH(k / 32), and bits 24 to 31 of ORTH3 read zero.
+NORM0 to NORM7 (0x60 to 0x7C) hold win(n_s) of the last sweep, station 2i in
+bits 15:0 and station 2i+1 in bits 31:16 of NORM(i). Both show the last sweep
+whose correlations have all been normalized, and read zero after
+``core_rst_n``.
+
+STATUS bits:
+
+- BUSY: a start has been taken by the core and its sweep or its masks are
+  still pending.
+- FILL: the banks are being cleared after ``core_rst_n``.
+- CORE_RESET: ``core_rst_n`` is asserted.
+- REPORT_OPEN: a report's first beat was accepted and its last tone is not yet
+  written.
+- START_CANCELLED: a start was withdrawn because ``core_rst_n`` was seen
+  before the core took it. Sticky, cleared by writing 1 or by ``hresetn``.
+
+The counters, ORTH, NORM and STATUS bits 0 to 3 live in the core domain and are cleared
+by ``core_rst_n``. The counters saturate at 0xFFFF. They reach the register
+file through a free-running handshake, so a read shows the core state of at
+most 16 ``hclk`` cycles earlier.
+
+AHB-Lite transfers
+~~~~~~~~~~~~~~~~~~
+
+A transfer is taken when ``hsel``, ``htrans[1]`` and ``hready`` are high at an
+address phase. Reads have no wait state. Writes have none, except that a
+write to CTRL or to a setting (0x08 to 0x1C) waits with ``hreadyout`` low
+while a start handshake is in progress. ``hresp`` is always OKAY.
+
+Starting a sweep
+----------------
+
+A write of 1 to CTRL.START copies the settings (ENABLE, GROUP_SIZE,
+THRESHOLD, WINDOW and both PRIORITY registers, as they stand before that
+write's data phase) into a holding image and raises a request to the core.
+The image changes only while no handshake is in progress, and ``hresetn`` does
+not clear it, so the core always samples one whole image.
+
+The core takes the request within a few ``core_clk`` cycles, captures the
+image and acknowledges at once, before any wait for a report or for the bank
+clear. A settings write behind the start therefore waits for at most about
+four ``hclk`` cycles. If a sweep is pending at that moment (from a taken start
+until its last mask is accepted), the start is refused: the image is not used
+and REFUSED_STARTS counts it. Otherwise the sweep begins as soon as
+
+- the bank clear after ``core_rst_n`` has ended, and
+- no report is open (a report whose first beat was accepted before the start
+  was taken is written to the end first, however long the MAC stalls it).
+
+A report whose first beat is offered after the start was taken waits with
+``fb_tready`` low until the sweep's last bank read. When the start and a first
+beat meet within the synchronizer window, either order may occur, and a
+report is never split. Settings written during a sweep take effect at the next
+start.
+
+``sweep_cycles`` is the number of ``core_clk`` cycles from the first rising
+edge after the data phase of the start write to the first rising edge with
+``grp_valid`` high, for a sweep that finds the feedback port idle (no report
+open, the last ``fb_tlast`` accepted at least 64 cycles earlier). With L
+lanes a sweep takes ceil(136/L) passes of 512 cycles, and ``sweep_cycles`` is
+at most that plus 128, 17,536 at four lanes. A start that finds a report open
+is later by that report's remaining time.
+
+Resets
+------
+
+Each reset is synchronous to its own clock, is deasserted on an edge of that
+clock, and is used directly by that domain's registers. Each domain sees the
+other's reset state through a synchronizer.
+
+========== ============== ==========================================================================
+Reset      Minimum length Behaviour
+========== ============== ==========================================================================
+core_rst_n 16 core_clk    ``fb_tready`` and ``grp_valid`` low, any sweep and open report abandoned,
+                          counters and STATUS bits 0 to 3 cleared. A start request that the core has
+                          not yet taken is withdrawn by the register file and flagged in
+                          START_CANCELLED once the reset is seen on ``hclk``. After release the eight
+                          banks are cleared in parallel in 256 cycles while ``fb_tready`` stays low.
+hresetn    4 hclk         ``hreadyout`` high, ``hrdata`` zero, settings to their reset values, a
+                          request not yet taken by the core withdrawn. The holding image is not
+                          cleared, so a start that the core samples in the reset window still
+                          uses one whole image, and its sweep runs.
+========== ============== ==========================================================================
+
+The minimum lengths cover the other clock: 16 ``core_clk`` cycles (13.3 ns)
+span more than the three ``hclk`` edges needed to see the core reset, and four
+``hclk`` cycles (10 ns) span more than the synchronizer and capture delay of
+a request already in flight to the core.
+
+The first access after each reset:
+
+- ``hresetn``: an AHB transfer whose address phase is in the first ``hclk``
+  cycle after release is taken, and a read returns reset values.
+- ``core_rst_n``: ``fb_tready`` rises when the bank clear ends, at most 264
+  ``core_clk`` cycles after release. A beat held valid from the first cycle
+  after release is taken then and not lost. A start written at any time
+  after release is taken, and its sweep waits for the clear. ``grp_valid``
+  stays low until a sweep has produced its first mask.
+
+When both resets are asserted together, each side behaves as above and no
+start is pending afterwards.
+
+Ordering summary
+----------------
+
+=============================================== ===========================================================
+Requests that meet                              Outcome
+=============================================== ===========================================================
+start and an open report                        the report finishes, then the sweep runs
+start and a first beat in the same window       either order, and the report is never split
+report offered during a sweep                   waits with ``fb_tready`` low until the last bank read
+start while a sweep or its masks are pending    refused, counted in REFUSED_STARTS
+settings write during a start handshake         waits with ``hreadyout`` low until the acknowledge
+settings write during a sweep                   taken, used at the next start
+two reports for the two stations of one bank    each merge sees the other's written half; the read of a word
+                                                never overtakes a pending write to it
+``core_rst_n`` during a start handshake         request withdrawn and START_CANCELLED set, unless the core
+                                                took it first, in which case the reset ends that sweep
+``hresetn`` during a start handshake            request withdrawn; if the core took it, the sweep runs with
+                                                the whole image
+=============================================== ===========================================================
