@@ -77,15 +77,18 @@ always come from one report.
 Malformed reports are handled as follows, and each case is counted in a
 status register.
 
-- ``fb_tlast`` on beat k < E (short report): tones whose 48 bits were all
-  received are written, and every later tone is written with zeros. Counted
+- ``fb_tlast`` on beat k < E (short report): the floor(64k/48) tones whose
+  48 bits were all received are written, and every later tone is written
+  with zeros. Counted
   in ``SHORT_REPORTS``.
 - No ``fb_tlast`` on beat E (long report): the report is complete at beat E.
   Following beats are accepted and dropped up to and including the one with
   ``fb_tlast``. Counted in ``LONG_REPORTS``.
 - A beat with ``fb_tuser[12]`` set while a report is open closes the open
-  report as a short report and then opens a new one. This covers a MAC that
-  was reset in the middle of a report.
+  report as a short report (counted in ``SHORT_REPORTS``) and then opens a new
+  one. This covers a MAC that was reset in the middle of a report. A beat with
+  ``fb_tuser[12]`` set among the dropped beats of a long report ends the
+  drop and opens a new report; the dropped beats are not orphans.
 - A beat with ``fb_tuser[12]`` clear while no report is open is accepted and
   dropped. Counted in ``ORPHAN_BEATS``. After ``core_rst_n`` alone, the rest
   of a report that the MAC had started is dropped this way.
@@ -186,7 +189,8 @@ The station in a slot is skipped when it is disabled in ``ENABLE`` or already
 placed (a station named in several slots counts once). Otherwise it opens a
 new group and is placed. The later slots are then walked in order, and each
 enabled station not yet placed joins the group when it is orthogonal to every
-member and the group has fewer members than ``GROUP_SIZE``. A station named in
+member and the group has fewer members than the largest group size,
+which is ``GROUP_SIZE[1:0] + 1``. A station named in
 no slot is never placed.
 
 The groups leave in the order in which they were opened, one mask per
@@ -325,6 +329,11 @@ The first access after each reset:
   after release is taken then and not lost. A start written at any time
   after release is taken, and its sweep waits for the clear. ``grp_valid``
   stays low until a sweep has produced its first mask.
+
+Because ``fb_tready`` and ``grp_valid`` are registers, a transfer can still
+complete on the edge at which ``core_rst_n`` is first sampled low. It belongs
+to the traffic that the reset abandons: such a beat is dropped, and such a
+mask counts as delivered. From the next edge on, no transfer is taken.
 
 When both resets are asserted together, each side behaves as above and no
 start is pending afterwards.

@@ -1,0 +1,418 @@
+// AHB-Lite register file with the start and status handshakes to the core clock.
+module ahb_regs (
+  // CLOCKS AND RESETS
+  input  logic         hclk,
+  input  logic         hresetn,
+  input  logic         core_clk,
+  input  logic         core_rst_n,
+  input  logic         scan_en,
+
+  // AHB-LITE SLAVE
+  // haddr[1:0] and hsize are not decoded because every access is a whole word, and htrans[0]
+  // only separates SEQ from NONSEQ.
+  input  logic         hsel,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [7:0]   haddr,
+  input  logic [1:0]   htrans,
+  input  logic         hwrite,
+  input  logic [2:0]   hsize,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [31:0]  hwdata,
+  input  logic         hready,
+  output logic         hreadyout,
+  output logic [31:0]  hrdata,
+  output logic         hresp,
+
+  // START AND SETTINGS IMAGE
+  output logic         start_pulse,
+  output logic [15:0]  cfg_enable,
+  output logic [1:0]   cfg_group_size,
+  output logic [15:0]  cfg_threshold,
+  output logic [3:0]   cfg_window,
+  output logic [63:0]  cfg_priority,
+
+  // CORE STATUS
+  input  logic         status_busy,
+  input  logic         status_fill,
+  input  logic         status_report_open,
+  input  logic [15:0]  refused_count,
+  input  logic [15:0]  short_count,
+  input  logic [15:0]  long_count,
+  input  logic [15:0]  orphan_count,
+  input  logic [15:0]  sweep_count,
+  input  logic [119:0] result_orth,
+  input  logic [255:0] result_norm
+);
+
+  // REGISTER MAP
+  // Word addresses (haddr[7:2]). ORTH0 to ORTH3 and NORM0 to NORM7 are decoded by range.
+  localparam logic [5:0] ADDR_CTRL        = 6'h00;
+  localparam logic [5:0] ADDR_STATUS      = 6'h01;
+  localparam logic [5:0] ADDR_ENABLE      = 6'h02;
+  localparam logic [5:0] ADDR_GROUP_SIZE  = 6'h03;
+  localparam logic [5:0] ADDR_THRESHOLD   = 6'h04;
+  localparam logic [5:0] ADDR_WINDOW      = 6'h05;
+  localparam logic [5:0] ADDR_PRIORITY_LO = 6'h06;
+  localparam logic [5:0] ADDR_PRIORITY_HI = 6'h07;
+  localparam logic [5:0] ADDR_REFUSED     = 6'h08;
+  localparam logic [5:0] ADDR_SHORT       = 6'h09;
+  localparam logic [5:0] ADDR_LONG        = 6'h0A;
+  localparam logic [5:0] ADDR_ORPHAN      = 6'h0B;
+  localparam logic [5:0] ADDR_SWEEPS      = 6'h0C;
+
+  localparam int SNAPSHOT_BITS = 3 + 5 * 16 + 120 + 256;
+
+  // CROSSINGS
+  // The start request and the status request go to core_clk, their acknowledges and the core
+  // reset come back to hclk. The request synchronizer on core_clk shows high in reset, so that
+  // the core sees a real low on the line before it takes a request.
+  logic start_req_q;
+  logic start_req_sync;
+  logic start_ack_q;
+  logic start_ack_sync;
+  logic status_req_q;
+  logic status_req_sync;
+  logic status_ack_q;
+  logic status_ack_sync;
+  logic core_running_sync;
+  logic core_reset_seen;
+
+  sync_2ff #(.RESET_VALUE(1'b1)) u_start_req_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (start_req_q),
+    .q     (start_req_sync)
+  );
+
+  sync_2ff u_status_req_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (status_req_q),
+    .q     (status_req_sync)
+  );
+
+  sync_2ff u_start_ack_sync (
+    .clk   (hclk),
+    .rst_n (hresetn),
+    .d     (start_ack_q),
+    .q     (start_ack_sync)
+  );
+
+  sync_2ff u_status_ack_sync (
+    .clk   (hclk),
+    .rst_n (hresetn),
+    .d     (status_ack_q),
+    .q     (status_ack_sync)
+  );
+
+  sync_2ff #(.RESET_VALUE(1'b1)) u_core_reset_sync (
+    .clk   (hclk),
+    .rst_n (hresetn),
+    .d     (core_rst_n),
+    .q     (core_running_sync)
+  );
+
+  assign core_reset_seen = !core_running_sync;
+
+  // AHB TRANSFERS
+  // Read data is registered at the address phase, so a read sees the next value of a register
+  // that the preceding write changes at the same edge.
+  logic        hreadyout_q;
+  logic [31:0] hrdata_q;
+  logic        write_pending_q;
+  logic [5:0]  write_address_q;
+  logic        taken;
+  logic        write_done;
+  logic        start_now;
+  logic        cancel_now;
+  logic        start_req_next;
+  logic [2:0]  cancel_wait_q;
+  logic [2:0]  cancel_wait_next;
+  logic        stall_ctrl_next;
+  logic        stall_setting_next;
+  logic        new_write_waits;
+  logic        pending_write_waits;
+  logic [31:0] read_value;
+
+  assign taken = hsel & htrans[1] & hready;
+  assign write_done = write_pending_q & hreadyout_q;
+  assign start_now = write_done & (write_address_q == ADDR_CTRL) & hwdata[0];
+
+  function automatic logic is_setting(input logic [5:0] address);
+    return (address >= ADDR_ENABLE) && (address <= ADDR_PRIORITY_HI);
+  endfunction
+
+  // START HANDSHAKE (HCLK SIDE)
+  // A request that the core has not acknowledged is withdrawn when the core reset is seen. A
+  // core that took it just before or after its reset can still acknowledge during the next few
+  // cycles, so CTRL waits for cancel_wait_q before a new request goes up.
+  assign cancel_now = start_req_q & !start_ack_sync & core_reset_seen;
+  assign start_req_next = start_now | (start_req_q & !start_ack_sync & !core_reset_seen);
+  assign cancel_wait_next = cancel_now ? 3'd7 : (cancel_wait_q - {2'b00, cancel_wait_q != 3'd0});
+
+  assign stall_ctrl_next = start_req_next | start_ack_sync | (cancel_wait_next != 3'd0);
+  assign stall_setting_next = start_req_next;
+  assign new_write_waits = ((haddr[7:2] == ADDR_CTRL) & stall_ctrl_next)
+                           | (is_setting(haddr[7:2]) & stall_setting_next);
+  assign pending_write_waits = ((write_address_q == ADDR_CTRL) & stall_ctrl_next)
+                               | (is_setting(write_address_q) & stall_setting_next);
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      start_req_q <= 1'b0;
+      cancel_wait_q <= 3'd0;
+    end else begin
+      start_req_q <= start_req_next;
+      cancel_wait_q <= cancel_wait_next;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (hresetn) begin
+      assert (!(start_now && (start_req_q || start_ack_sync || cancel_wait_q != 3'd0)));
+    end
+  end
+
+  // DATA PHASE
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      write_pending_q <= 1'b0;
+      write_address_q <= 6'd0;
+      hreadyout_q <= 1'b1;
+      hrdata_q <= 32'd0;
+    end else begin
+      if (hready) begin
+        write_pending_q <= taken & hwrite;
+        write_address_q <= haddr[7:2];
+        hrdata_q <= (taken && !hwrite) ? read_value : 32'd0;
+      end
+      if (taken && hwrite) begin
+        hreadyout_q <= !new_write_waits;
+      end else if (write_pending_q && !hreadyout_q) begin
+        hreadyout_q <= !pending_write_waits;
+      end else begin
+        hreadyout_q <= 1'b1;
+      end
+    end
+  end
+
+  assign hreadyout = hreadyout_q;
+  assign hrdata = hrdata_q;
+  assign hresp = 1'b0;
+
+  // SETTINGS
+  logic [15:0] enable_q;
+  logic [1:0]  group_size_q;
+  logic [15:0] threshold_q;
+  logic [3:0]  window_q;
+  logic [63:0] priority_q;
+  logic        start_cancelled_q;
+  logic [15:0] enable_next;
+  logic [1:0]  group_size_next;
+  logic [15:0] threshold_next;
+  logic [3:0]  window_next;
+  logic [63:0] priority_next;
+  logic        start_cancelled_next;
+
+  always_comb begin
+    enable_next = enable_q;
+    group_size_next = group_size_q;
+    threshold_next = threshold_q;
+    window_next = window_q;
+    priority_next = priority_q;
+    start_cancelled_next = start_cancelled_q;
+    if (write_done) begin
+      case (write_address_q)
+        ADDR_STATUS: start_cancelled_next = start_cancelled_q & !hwdata[8];
+        ADDR_ENABLE: enable_next = hwdata[15:0];
+        ADDR_GROUP_SIZE: group_size_next = hwdata[1:0];
+        ADDR_THRESHOLD: threshold_next = hwdata[15:0];
+        ADDR_WINDOW: window_next = hwdata[3:0];
+        ADDR_PRIORITY_LO: priority_next[31:0] = hwdata;
+        ADDR_PRIORITY_HI: priority_next[63:32] = hwdata;
+        default: ;
+      endcase
+    end
+    if (cancel_now) begin
+      start_cancelled_next = 1'b1;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      enable_q <= 16'h0000;
+      group_size_q <= 2'd3;
+      threshold_q <= 16'h1000;
+      window_q <= 4'd8;
+      priority_q <= 64'hFEDC_BA98_7654_3210;
+      start_cancelled_q <= 1'b0;
+    end else begin
+      enable_q <= enable_next;
+      group_size_q <= group_size_next;
+      threshold_q <= threshold_next;
+      window_q <= window_next;
+      priority_q <= priority_next;
+      start_cancelled_q <= start_cancelled_next;
+    end
+  end
+
+  // HOLDING IMAGE
+  // The image has no reset, because hresetn must not change it while the core may sample it. It
+  // is loaded only by a start write, which completes only while no handshake is in progress.
+  logic [15:0] image_enable_q;
+  logic [1:0]  image_group_size_q;
+  logic [15:0] image_threshold_q;
+  logic [3:0]  image_window_q;
+  logic [63:0] image_priority_q;
+
+  always_ff @(posedge hclk) begin
+    if (start_now) begin
+      image_enable_q <= enable_q;
+      image_group_size_q <= group_size_q;
+      image_threshold_q <= threshold_q;
+      image_window_q <= window_q;
+      image_priority_q <= priority_q;
+    end
+  end
+
+  assign cfg_enable = image_enable_q;
+  assign cfg_group_size = image_group_size_q;
+  assign cfg_threshold = image_threshold_q;
+  assign cfg_window = image_window_q;
+  assign cfg_priority = image_priority_q;
+
+  // START HANDSHAKE (CORE SIDE)
+  logic start_seen_low_q;
+  logic start_pulse_q;
+  logic start_take;
+
+  assign start_take = start_req_sync & !start_ack_q & start_seen_low_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      start_seen_low_q <= 1'b0;
+      start_ack_q <= 1'b0;
+      start_pulse_q <= 1'b0;
+    end else begin
+      if (!start_req_sync) begin
+        start_seen_low_q <= 1'b1;
+      end
+      if (start_take) begin
+        start_ack_q <= 1'b1;
+      end else if (!start_req_sync) begin
+        start_ack_q <= 1'b0;
+      end
+      start_pulse_q <= start_take;
+    end
+  end
+
+  assign start_pulse = start_pulse_q;
+
+  // STATUS SNAPSHOT (CORE SIDE)
+  // Two-phase handshake: the core copies its status whenever the request toggles and answers
+  // with the same level, and the snapshot then stays still until the next toggle.
+  logic                     status_capture;
+  logic                     snapshot_clk;
+  logic [SNAPSHOT_BITS-1:0] snapshot_q;
+
+  assign status_capture = status_req_sync != status_ack_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      status_ack_q <= 1'b0;
+    end else begin
+      status_ack_q <= status_req_sync;
+    end
+  end
+
+  clk_gate u_snapshot_gate (
+    .clk         (core_clk),
+    .enable      (status_capture | !core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    if (!core_rst_n) begin
+      snapshot_q <= '0;
+    end else begin
+      snapshot_q <= {result_norm, result_orth, sweep_count, orphan_count, long_count, short_count,
+                     refused_count, status_report_open, status_fill, status_busy};
+    end
+  end
+
+  // STATUS COPY (HCLK SIDE)
+  // The copy is taken when the acknowledge matches the request, and the request toggles at the
+  // same edge. It is cleared while the core reset is seen, because the core state is then zero.
+  logic                     status_copy;
+  logic                     copy_clk;
+  logic [SNAPSHOT_BITS-1:0] copy_q;
+
+  assign status_copy = status_ack_sync == status_req_q;
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      status_req_q <= 1'b0;
+    end else if (status_copy) begin
+      status_req_q <= !status_req_q;
+    end
+  end
+
+  clk_gate u_copy_gate (
+    .clk         (hclk),
+    .enable      (status_copy | core_reset_seen | !hresetn),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    if (!hresetn || core_reset_seen) begin
+      copy_q <= '0;
+    end else begin
+      copy_q <= snapshot_q;
+    end
+  end
+
+  // READ DATA
+  logic         copy_busy;
+  logic         copy_fill;
+  logic         copy_report_open;
+  logic [15:0]  copy_refused;
+  logic [15:0]  copy_short;
+  logic [15:0]  copy_long;
+  logic [15:0]  copy_orphan;
+  logic [15:0]  copy_sweeps;
+  logic [127:0] copy_orth;
+  logic [255:0] copy_norm;
+
+  assign {copy_norm, copy_orth[119:0], copy_sweeps, copy_orphan, copy_long, copy_short,
+          copy_refused, copy_report_open, copy_fill, copy_busy} = copy_q;
+  assign copy_orth[127:120] = 8'd0;
+
+  always_comb begin
+    read_value = 32'd0;
+    case (haddr[7:2])
+      ADDR_STATUS: read_value = {23'd0, start_cancelled_next, 4'd0,
+                                 copy_report_open, core_reset_seen, copy_fill, copy_busy};
+      ADDR_ENABLE: read_value = {16'd0, enable_next};
+      ADDR_GROUP_SIZE: read_value = {30'd0, group_size_next};
+      ADDR_THRESHOLD: read_value = {16'd0, threshold_next};
+      ADDR_WINDOW: read_value = {28'd0, window_next};
+      ADDR_PRIORITY_LO: read_value = priority_next[31:0];
+      ADDR_PRIORITY_HI: read_value = priority_next[63:32];
+      ADDR_REFUSED: read_value = {16'd0, copy_refused};
+      ADDR_SHORT: read_value = {16'd0, copy_short};
+      ADDR_LONG: read_value = {16'd0, copy_long};
+      ADDR_ORPHAN: read_value = {16'd0, copy_orphan};
+      ADDR_SWEEPS: read_value = {16'd0, copy_sweeps};
+      default: begin
+        if (haddr[7:4] == 4'h4) begin
+          read_value = copy_orth[32*haddr[3:2] +: 32];
+        end else if (haddr[7:5] == 3'b011) begin
+          read_value = copy_norm[32*haddr[4:2] +: 32];
+        end
+      end
+    endcase
+  end
+
+endmodule
