@@ -44,15 +44,29 @@
   "bench": {
     "top": "barometer_uge_tb",
     "files": [
+      "tb/uge_ref_pkg.sv",
+      "tb/uge_ahb_master.sv",
+      "tb/uge_feedback_source.sv",
       "tb/barometer_uge_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reports",
+      "+test=codes",
+      "+test=groups",
+      "+test=ordering",
+      "+test=settings",
+      "+test=resets",
+      "+test=handshake +seed=1",
+      "+test=handshake +seed=2",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/interface.rst",

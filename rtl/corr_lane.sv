@@ -65,13 +65,6 @@ module corr_lane
     return selected << j;
   endfunction
 
-  // Eight rows of x y, or of -x y when negate is set.
-  function automatic logic [7:0][SUM_BITS-1:0] product_rows(input logic [7:0] x, input logic [7:0] y, input logic negate);
-    for (int j = 0; j < 8; j++) begin
-      product_rows[j] = row_of(x, y[j], j, (j == 7) ^ negate);
-    end
-  endfunction
-
   // Complement constants, 2^7 for each added product and 2^0 to 2^6 for each subtracted one
   localparam row_t RE_CONSTANT = row_t'(4 * 128);
   localparam row_t IM_CONSTANT = row_t'(2 * 128 + 2 * 127);
@@ -107,21 +100,21 @@ module corr_lane
     logic [9:0][SUM_BITS-1:0]  level3;
     logic [6:0][SUM_BITS-1:0]  level4;
     for (int k = 0; k < 11; k++) begin
-      level1[2*k +: 2] = csa(rows[3*k], rows[3*k+1], rows[3*k+2]);
+      {level1[2*k+1], level1[2*k]} = csa(rows[3*k], rows[3*k+1], rows[3*k+2]);
     end
     for (int k = 0; k < 7; k++) begin
-      level2[2*k +: 2] = csa(level1[3*k], level1[3*k+1], level1[3*k+2]);
+      {level2[2*k+1], level2[2*k]} = csa(level1[3*k], level1[3*k+1], level1[3*k+2]);
     end
     level2[14] = level1[21];
     for (int k = 0; k < 5; k++) begin
-      level3[2*k +: 2] = csa(level2[3*k], level2[3*k+1], level2[3*k+2]);
+      {level3[2*k+1], level3[2*k]} = csa(level2[3*k], level2[3*k+1], level2[3*k+2]);
     end
     for (int k = 0; k < 3; k++) begin
-      level4[2*k +: 2] = csa(level3[3*k], level3[3*k+1], level3[3*k+2]);
+      {level4[2*k+1], level4[2*k]} = csa(level3[3*k], level3[3*k+1], level3[3*k+2]);
     end
     level4[6] = level3[9];
     for (int k = 0; k < 2; k++) begin
-      reduce_rows[2*k +: 2] = csa(level4[3*k], level4[3*k+1], level4[3*k+2]);
+      {reduce_rows[2*k+1], reduce_rows[2*k]} = csa(level4[3*k], level4[3*k+1], level4[3*k+2]);
     end
     reduce_rows[4] = level4[6];
   endfunction
@@ -131,9 +124,9 @@ module corr_lane
     logic [3:0][SUM_BITS-1:0] level1;
     logic [2:0][SUM_BITS-1:0] level2;
     logic [1:0][SUM_BITS-1:0] level3;
-    level1[1:0] = csa(rows[0], rows[1], rows[2]);
+    {level1[1], level1[0]} = csa(rows[0], rows[1], rows[2]);
     level1[3:2] = rows[4:3];
-    level2[1:0] = csa(level1[0], level1[1], level1[2]);
+    {level2[1], level2[0]} = csa(level1[0], level1[1], level1[2]);
     level2[2]   = level1[3];
     level3      = csa(level2[0], level2[1], level2[2]);
     return SUM_BITS'(prefix_add(ACC_BITS'(level3[0]), ACC_BITS'(level3[1])));
@@ -154,10 +147,12 @@ module corr_lane
       a_q = a_pair[16*e+8 +: 8];
       b_i = b_pair[16*e +: 8];
       b_q = b_pair[16*e+8 +: 8];
-      re_rows[16*e +: 8]     = product_rows(a_i, b_i, 1'b0);
-      re_rows[16*e + 8 +: 8] = product_rows(a_q, b_q, 1'b0);
-      im_rows[16*e +: 8]     = product_rows(a_i, b_q, 1'b0);
-      im_rows[16*e + 8 +: 8] = product_rows(a_q, b_i, 1'b1);
+      for (int j = 0; j < 8; j++) begin
+        re_rows[16*e + j]     = row_of(a_i, b_i[j], j, j == 7);
+        re_rows[16*e + 8 + j] = row_of(a_q, b_q[j], j, j == 7);
+        im_rows[16*e + j]     = row_of(a_i, b_q[j], j, j == 7);
+        im_rows[16*e + 8 + j] = row_of(a_q, b_i[j], j, j != 7);
+      end
     end
     re_rows[TREE_ROWS-1] = RE_CONSTANT;
     im_rows[TREE_ROWS-1] = IM_CONSTANT;

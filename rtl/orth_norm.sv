@@ -115,21 +115,21 @@ module orth_norm
     logic [3:0][PRODUCT_BITS-1:0]  level4;
     logic [2:0][PRODUCT_BITS-1:0]  level5;
     for (int k = 0; k < 5; k++) begin
-      level1[2*k +: 2] = csa(rows[3*k], rows[3*k+1], rows[3*k+2]);
+      {level1[2*k+1], level1[2*k]} = csa(rows[3*k], rows[3*k+1], rows[3*k+2]);
     end
     level1[10] = rows[15];
     for (int k = 0; k < 3; k++) begin
-      level2[2*k +: 2] = csa(level1[3*k], level1[3*k+1], level1[3*k+2]);
+      {level2[2*k+1], level2[2*k]} = csa(level1[3*k], level1[3*k+1], level1[3*k+2]);
     end
     level2[7:6] = level1[10:9];
     for (int k = 0; k < 2; k++) begin
-      level3[2*k +: 2] = csa(level2[3*k], level2[3*k+1], level2[3*k+2]);
+      {level3[2*k+1], level3[2*k]} = csa(level2[3*k], level2[3*k+1], level2[3*k+2]);
     end
     level3[5:4] = level2[7:6];
     for (int k = 0; k < 2; k++) begin
-      level4[2*k +: 2] = csa(level3[3*k], level3[3*k+1], level3[3*k+2]);
+      {level4[2*k+1], level4[2*k]} = csa(level3[3*k], level3[3*k+1], level3[3*k+2]);
     end
-    level5[1:0] = csa(level4[0], level4[1], level4[2]);
+    {level5[1], level5[0]} = csa(level4[0], level4[1], level4[2]);
     level5[2]   = level4[3];
     reduce_rows = csa(level5[0], level5[1], level5[2]);
   endfunction

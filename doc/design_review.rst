@@ -1,0 +1,64 @@
+Barometer-UGE design review
+===========================
+
+The plan was reviewed by reading, against the requirements, before the RTL
+was written. The reviewers worked concrete cases through the plan and
+reported only faults that they could show. A second reading added DR16 to
+DR18. This table keeps each finding, the fix now in the design, and the test
+or run that covers it. Bench runs are named by their plusargs (for example
+``test=resets``), and the checks inside a run print ``CHECK`` lines that carry
+the finding's ID.
+
+===== ======== ============================================== ============================================== ============================================
+ID    Severity Failing case                                   Fix                                            Covered by
+===== ======== ============================================== ============================================== ============================================
+DR1   serious  A short report leaves tones N to 255           A report writes zeros to tones N to 255. After bench ``test=reports`` (case short_reports,
+               unwritten or stale, and every pass sums all    ``core_rst_n`` the banks are cleared in 256    also a short report after a full one), and
+               256 tones.                                     cycles while ``fb_tready`` is low.             ``test=resets`` (start as first access after
+                                                                                                             core reset). Four-state reset simulation.
+DR2   serious  A start that finds a report open waits for it, ``sweep_cycles`` is measured with the port    bench ``test=workload`` prints the figure;
+               so a figure measured from the start write      idle. The wait for an open report is stated    ``test=ordering``: start one cycle after a
+               reads high and a stalled report is unbounded.  apart in the interface note.                   first beat, and a 1,000-cycle pause mid-report.
+DR3   serious  With no station enabled the former sends       A sweep that forms no group sends one zero     bench ``test=groups`` (cases no_groups and
+               nothing, the sweep never ends and every later  mask with ``grp_last``.                        zero_priority, each followed by a second start).
+               start is refused.
+DR4   serious  A reset synchronizer on ``hresetn`` drops a    Each reset is a synchronous input of its own   bench ``test=resets``: an access in the first
+               write in the first address phase after reset.  domain, used directly.                         cycle after each reset.
+DR5   serious  A reset does not reach registers behind a      Every functional clock gate is enabled while   bench ``test=resets`` (core reset mid-report,
+               clock gate that the reset closes.              its domain's reset is asserted.                then a short report for another station).
+                                                                                                             Four-state reset simulation.
+DR6   serious  Back-to-back one-tone reports for the two      Zero fill spaces the reports, and the writer   bench ``test=reports`` (case one_tone) and the
+               stations of one bank lose the first update.    never lets a read overtake a pending write to  interlock assertion in ``bank_writer``.
+                                                              the same word.
+DR7   serious  Sine entries 125 to 127 round to 1024, and     Table entries are capped at 1023 and outputs   unit bench ``tests/run_units.sh`` over every
+               psi41 codes near 127 wrap to -128.             saturate to +/-127 after the last rounding.    psi and phi code; bench ``test=codes``
+                                                                                                             (case extremes).
+DR8   serious  The element select and eight 8x8 multiplies   The SRAM outputs go straight to the operand    placed timing at SS (runs/), depth script.
+               in one stage are the longest lane logic.       register, and the multiply has two stages.
+DR9   minor    Passes run back to back, so a normalizer       A result register in each lane, loaded on the  bench ``test=codes`` (case distinct: 60 of the
+               working between passes has no time.            last accumulate.                               120 bits set, read back from ORTH0 to ORTH3).
+DR10  minor    Depth counted in cycles per product reads one  Depth is counted in register stages, and both  depth script on the netlist, seen to fail on
+               more than in register stages.                  latencies are stated in the plan.              a netlist with an extra stage.
+DR11  minor    More banks in the upper arm cannot fit.        The condition is H/2 of at least 86 um.        CI floorplan check (margin, macros inside the
+                                                                                                             L).
+DR12  minor    The cell budget left out lane flip-flops and   Lane step re-estimated; hold buffers counted   cell counts at synthesis and after the clock
+               about 5,500 hold buffers.                      in the placed cells and the channels.          tree in runs/.
+DR13  minor    With ``scan_en`` held at 1 in the flow's SDC,  The flow's repair SDC leaves ``scan_en`` and   sign-off hold in ``shift`` at FF.
+               shift paths get no hold repair.                ``test_mode`` free.
+DR14  minor    Settings could cross apart from the start.     The whole image crosses with the start and is  bench ``test=settings``: settings back to back
+                                                              sampled once; a settings write during the      with the start, each reset alone between
+                                                              handshake waits.                               settings and start.
+DR15  minor    Any path from a 420 ps input to a 420 ps       Every output from a register, no port-to-port  sign-off port timing in ``func``; CI early run.
+               output fails.                                  logic.
+DR16  serious  ``hresetn`` alone clears the settings while    The start copies the settings into a holding   bench ``test=handshake``: ``hresetn`` asserted
+               ``core_clk`` samples them, so a sweep can run  image that ``hresetn`` does not clear and that in each cycle of a start handshake, then masks
+               with a mixed image.                            changes only while no handshake is in          against the model.
+                                                              progress. ``hresetn`` lasts at least 4 hclk.
+DR17  serious  A settings write behind a start holds the bus  The core acknowledges once it has captured     bench ``test=settings``: start and settings
+               while ``core_rst_n`` is held, or while a       the image, before any wait. While the core     write with ``core_rst_n`` held low; write
+               stalled report delays the sweep.               reset is seen, the request is withdrawn and    completes and START_CANCELLED is set.
+                                                              START_CANCELLED set.
+DR18  serious  After ``core_rst_n`` alone, the rest of a cut  ``fb_tuser[12]`` marks a report's first beat.  bench ``test=resets``: core reset in the middle
+               report is taken as a new report.               Beats without it outside a report are          of a report with the MAC holding its next
+                                                              dropped and counted.                           beat, then a fresh report.
+===== ======== ============================================== ============================================== ============================================

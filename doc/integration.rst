@@ -1,0 +1,99 @@
+Barometer-UGE integration notes
+===============================
+
+Barometer-UGE is delivered as a hardened flat block for the ASAP7 SoC, one
+copy per radio. These notes give what the chip team needs to place, connect,
+time and verify it. The ports and the register map are in the interface note
+(Barometer-UGE interface), and the structure and budgets in the plan
+(Barometer-UGE implementation plan).
+
+Hand-off views
+--------------
+
+``make signoff`` builds the block from a clean checkout and leaves the
+hand-off views under ``build/handoff/``:
+
+========================= ==============================================
+View                      Use
+========================= ==============================================
+``barometer_uge.gds``     layout, cells as instances
+``barometer_uge.lef``     abstract for the top-level floorplan
+``barometer_uge_ss.lib``  timing view at SS, 0.63 V, 100 C
+``barometer_uge_ff.lib``  timing view at FF
+``barometer_uge.v``       final netlist
+``barometer_uge.spef``    extracted parasitics
+``barometer_uge.sdc``     the block's sign-off constraints
+========================= ==============================================
+
+Each timing view is written in an OpenROAD session of its own with one
+corner loaded, because with several corners loaded the fast view takes the
+slow clock-to-output and hides hold misses at the top.
+
+Outline and pins
+----------------
+
+The block is an L. The upper-right notch of its bounding box, 45% of the
+width by half the height, belongs to the transmit beamformer, and the block
+places no cell, wire or strap there. The feedback port (``fb_``) is on the west
+edge, facing the MAC receive path. The group-mask link (``grp_``) sits on the
+notch's two inner edges near the inner corner, facing the beamformer. The
+AHB-Lite port, both clocks, both resets and the scan ports are on the south
+edge. Signals use metal up to M7. The supply pins are the M9 straps of the
+block's M8/M9 mesh.
+
+Clocks
+------
+
+``core_clk`` is 833 ps (1.2 GHz) and ``hclk`` 2.5 ns (400 MHz). They are
+asynchronous, and every path between them inside the block passes a
+two-flop synchronizer or is held data qualified by one. The block's
+constraints bound those paths with ``set_max_delay -ignore_clock_latency`` and
+leave hold to the synchronizer. The top needs no exception of its own for
+them.
+
+In scan shift mode both clocks run at 10 ns with ``scan_en`` and ``test_mode``
+at 1.
+
+Resets
+------
+
+Both resets are synchronous, active low, and must be deasserted on an edge of
+their own clock: ``core_rst_n`` for at least 16 ``core_clk`` cycles, ``hresetn``
+for at least 4 ``hclk`` cycles. Either can be asserted alone. After
+``core_rst_n`` the block clears its vector banks for 256 cycles, during which
+``fb_tready`` stays low. The MAC does not need to be reset with the block: the
+rest of a report that was cut by ``core_rst_n`` is dropped until a beat with
+the first-beat bit (``fb_tuser[12]``).
+
+Port timing
+-----------
+
+The block meets these budgets, counted from the mean clock arrival at its
+registers:
+
+============ ======================= =========================
+Ports        Input and output delay  Clock
+============ ======================= =========================
+``fb_``      420 ps                  ``core_clk``
+``grp_``     300 ps                  ``core_clk``
+AHB-Lite     1,100 ps                ``hclk``
+other        20% of the period       their own clock
+============ ======================= =========================
+
+Every output comes from a register and no input reaches an output through
+logic, so the block adds no combinational path to the top.
+
+Power
+-----
+
+Each SRAM is taken as 4 mW at full read rate for the IR analysis. The
+static drop inside the block counts toward the chip's budget of 3% per rail,
+so the top's own share is what the block leaves of it.
+
+Software
+--------
+
+Software writes the settings, then CTRL.START, and waits for the masks on
+the ``grp_`` link or polls STATUS.BUSY. A start while a sweep or its masks
+are pending is refused and counted. The orthogonality bits and norm windows
+of the last sweep can be read back from ORTH0 to ORTH3 and NORM0 to NORM7.

@@ -1,0 +1,209 @@
+Barometer-UGE implementation plan
+=================================
+
+Barometer-UGE is the MU-MIMO user-grouping engine of a tri-band Wi-Fi 7
+access point. It stores one steering vector per station and tone for 16
+stations and 256 tones, correlates every pair of stations over all tones,
+and sends groups of at most four mutually orthogonal stations to the
+transmit beamformer as 16-bit station masks. The SoC carries three copies,
+one per radio. The block is hardened flat in ASAP7 at 1.2 GHz with eight
+256x128 SRAMs (``fakeram_256x128``) in an L-shaped outline.
+
+The ports, registers, number formats and ordering rules are in the
+interface note (Barometer-UGE interface). This plan gives the structure, the
+clocking, the floorplan and the budgets behind them.
+
+Units
+-----
+
+============== ===========================================================================
+Unit           Function
+============== ===========================================================================
+fb_unpack      AXI4-Stream sink, unpacks four 48-bit tone records from three beats,
+               applies the malformed-report rules and zero-fills tones N to 255
+givens_decomp  rebuilds each tone's vector from the quarter-wave sine table, ten rounded
+               products, one tone every two cycles
+bank_writer    read-modify-write of one station's half word, bank clear after core reset
+sram_bank      eight copies: one ``fakeram_256x128`` with its bank address register
+pass_seq       sweep control (start, ordering against reports) and pass sequencer
+pair_xbar      1,024-bit operand register and the per-lane 16:1 selects
+corr_lane      LANES copies: eight 8x8 signed products a cycle, exact 27-bit complex
+               accumulator, result register with the two 16-bit windows
+orth_norm      norms and the 120 orthogonality bits, one result at a time
+group_former   greedy grouping in priority order, ``grp_`` valid/ready link
+ahb_regs       AHB-Lite register file on ``hclk``, start and status handshakes
+clk_gate       ICG wrapper with its test enable on ``scan_en``
+sync_2ff       two-flop synchronizer
+============== ===========================================================================
+
+Data flow
+---------
+
+A report enters on the west edge, is unpacked and decompressed, and each
+tone is merged into its station's half of the bank word. The old word comes
+back on the sweep's own read path into the center, where the merge is made,
+and one shared 128-bit write bus serves all banks. A read of a word never
+overtakes a pending write to it.
+
+A sweep reads one tone from all eight banks every other cycle into the
+operand register. Each lane takes its two 64-bit vectors for the pass through
+a 16:1 select, multiplies two elements a cycle, and accumulates over the 256
+tones of the pass (512 cycles). Self pairs come first and give the norms,
+then the 120 cross pairs in row order. With L lanes a sweep has ceil(136/L)
+passes, 34 at four lanes (17,408 cycles). Each lane copies its two 16-bit
+windows into a result register on the pass's last accumulate, and the
+normalizer works through the result registers during the next pass. The
+former then walks the priority list.
+
+Pipeline
+--------
+
+Depth is counted in register stages from the bank address register to the
+lane accumulator, at most 7 by the specification's target.
+
+===== ======================== ============================================================
+Stage Register                 Logic before it, and its budget at SS (808 ps after setup
+                               uncertainty)
+===== ======================== ============================================================
+0     bank address register    sequencer to bank channel, about 200 um of wire
+1     SRAM address latch       50 ps setup
+2     operand register         218 ps read access (240 ps with the 10% derate) and up to
+                               250 um of buffered wire from the banks to the center
+3     lane input register      16:1 one-hot select and the center's wires
+4     partial-product register element select and eight 8x8 signed partial products
+5     product-sum register     final adds of the products and the two-element sums
+6     accumulator              27-bit add with its clear mux, one cycle by design
+===== ======================== ============================================================
+
+Elements 0 and 1 of a tone reach the accumulator six register stages after
+the bank address register, and elements 2 and 3 one cycle later from the same
+lane input register (DR10). The multiply has two stages because it is the
+longest logic of the lane (DR8). If placed timing shows that the SRAM outputs
+cannot reach the center in one cycle, a bank read register is added in the
+channel and the multiply returns to one stage; the depth then stays at 7.
+
+Accumulator width. The largest magnitude of a real or imaginary sum is
+256 tones x 4 elements x 2 products x 127 x 127 = 33,032,192, which is below
+2^25, so 27 bits in two's complement hold it with a spare bit.
+
+Normalizer width. The windows are 16-bit signed, so the squared magnitude is
+below 2^31 and shifted by 16 below 2^47. T times two norm windows is below
+2^16 x 2^15 x 2^15 = 2^46. A 48-bit unsigned compare is exact.
+
+Throughput. ``sweep_cycles`` is the number of passes times 512 plus at most
+128 cycles for the start handshake, the pipeline drain, the last
+normalizations and the first group. The limit is 17,536 cycles at four lanes.
+
+Sizing
+------
+
+``LANES`` in ``uge_pkg`` sets the size, planned at 4 and accepted from 3 to
+5. A lane with its crossbar outputs was estimated at about 4,700 cells. The
+count per unit at the first synthesis, and the choice of ``LANES`` that
+follows from it, are given in `Cell count and lane choice`_.
+
+Cell count and lane choice
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To be filled from the first synthesis.
+
+Clocks and resets
+-----------------
+
+============ ========= ============ ==================================================
+Clock        Period    Uncertainty  Domain
+============ ========= ============ ==================================================
+``core_clk`` 833 ps    25 ps setup, everything but the register file
+                       8 ps hold
+``hclk``     2,500 ps  75 ps setup, AHB-Lite register file, the hclk halves of the
+                       8 ps hold    handshakes
+============ ========= ============ ==================================================
+
+``core_clk`` is fifteen times the radio's 80 MHz reference. The clocks are
+asynchronous. Two crossings join them: the start request with its settings
+image (a four-phase handshake, the image held stable in holding registers)
+and the free-running status handshake that copies the core's status,
+counters and results to the register file. Each request and acknowledge
+passes a ``sync_2ff``, and the data words are qualified by them. Every
+crossing keeps a maximum delay in the constraints.
+
+Each reset is synchronous to its own clock and used directly, so that a
+transfer in the first cycle after reset is taken (DR4). Every functional clock
+gate is enabled while its domain's reset is asserted (DR5). Clock gates sit on
+the operand register (loads every other cycle), on the lanes (sweep only) and
+on the decompressor (reports only).
+
+In mode ``shift`` both clocks run at 10 ns with ``scan_en`` and ``test_mode``
+held at 1. The flow's own repair constraints leave both free, because OpenSTA
+passes no edge through an ICG whose test enable is held at 1, and shift paths
+would get no hold repair (DR13).
+
+Port budgets
+------------
+
+============ ================ =========================================================
+Ports        Budget           Remaining for the block at SS
+============ ================ =========================================================
+``fb_``      420 ps in, out   388 ps of 808, so the inputs go straight to registers and
+                              ``fb_tready`` comes from a register (DR15)
+``grp_``     300 ps in, out   508 ps, registers at both ends
+AHB-Lite     1,100 ps on hclk 1,325 ps of 2,425
+============ ================ =========================================================
+
+Floorplan
+---------
+
+The outline is an L. Its bounding box is W x H with W = 1.6 H. The upper-right
+notch, 0.45 W by 0.5 H, belongs to the transmit beamformer, so the L is
+1 - 0.225 = 0.775 of the box. The core area of the L is
+
+    A_L = (A_std + 8 x 1,404.5 um2) / 0.46
+
+with A_std the synthesized standard-cell area after scan replacement and
+1,404.5 um2 the area of one SRAM with its halo. With A_std = 6,500 um2 the L
+is about 38,600 um2, the box about 282 x 176 um and the notch 127 x 88 um.
+
+The regions follow the data flow (x from the west edge, y from the south
+edge, first estimate):
+
+- West strip of the lower part: ``fb_`` pins, ``fb_unpack``,
+  ``givens_decomp``. The decompressed vectors run east to the merge.
+- South strip: AHB-Lite pins, ``ahb_regs``, the crossing logic, the clock and
+  reset pins.
+- Center: operand register, merge, ``pair_xbar``, lanes, and ``orth_norm`` and
+  ``group_former`` near the inner corner of the notch, where the ``grp_`` pins
+  are.
+- Upper arm: banks 0 to 3 standing, in two facing pairs with a 20 um channel
+  each, flush with the north edge. Read data runs south down the channels.
+- East arm, below the notch: banks 4 to 7 standing, in two facing pairs, flush
+  with the south edge. Read data runs west.
+
+The macros keep their pins on M4 on a vertical edge (R0 or MY, never rotated),
+and each pin edge faces a channel. A standing macro is 84 um tall, so the east
+arm holds one only while H/2 is at least 86 um (84 um and a 2 um row halo),
+which needs A_std of at least about 5,640 um2 (DR11). Below that, no
+arrangement of standing macros fits the L at 46%, and the item is listed as
+open rather than the outline changed.
+
+The crossbar is the routing-limited part: 1,024 operand bits arrive from
+eight macros that cannot all sit near the center and fan into 512 lane-input
+bits. Starting utilization is held at 46% for it, and the crossbar region's
+global-route usage must stay under 85% on every signal layer.
+
+Power grid
+----------
+
+M1 and M2 rails, M5 and M6 straps, a macro grid on M5 over each SRAM's M4
+pins, and an M8/M9 mesh whose M9 straps are the block's pins. Signals route up
+to M7, and M7 carries no power straps, so M6 and M8 are joined through
+stacked vias with M7 landing pads. The static drop must stay within 3% of the
+supply on each rail, with each SRAM taken as 4 mW at full read rate.
+
+Scan
+----
+
+Full scan on eight chains, seven on ``core_clk`` and one on ``hclk``, so no
+chain crosses a clock and no lockup latch is needed. Flip-flops are swapped to
+SDFH cells by script after the floorplan, so the chains invert, and stitched
+by location after global placement. No chain ends on a synchronizer's first
+stage. In ``test_mode`` the SRAMs are disabled. Shift runs at 100 MHz.
