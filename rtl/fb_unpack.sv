@@ -411,10 +411,26 @@ module fb_unpack (
   logic [15:0] short_count_q;
   logic [15:0] long_count_q;
   logic [15:0] orphan_count_q;
+  logic [1:0]  short_increment_q;
+  logic        long_increment_q;
+  logic        orphan_increment_q;
 
-  assign short_sum = {1'b0, short_count_q} + {15'd0, short_increment};
-  assign long_sum = {1'b0, long_count_q} + {16'd0, long_increment};
-  assign orphan_sum = {1'b0, orphan_count_q} + {16'd0, orphan_increment};
+  // The framing decision and the 16-bit add do not fit one cycle, so the counters lag by one.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      short_increment_q <= 2'd0;
+      long_increment_q <= 1'b0;
+      orphan_increment_q <= 1'b0;
+    end else begin
+      short_increment_q <= short_increment;
+      long_increment_q <= long_increment;
+      orphan_increment_q <= orphan_increment;
+    end
+  end
+
+  assign short_sum = {1'b0, short_count_q} + {15'd0, short_increment_q};
+  assign long_sum = {1'b0, long_count_q} + {16'd0, long_increment_q};
+  assign orphan_sum = {1'b0, orphan_count_q} + {16'd0, orphan_increment_q};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -1,0 +1,52 @@
+# Runs repeat only at a fixed thread count, so the project Makefile passes NUM_CORES.
+ifeq ($(strip $(NUM_CORES)),)
+  $(error NUM_CORES is not set: pass it on the flow's command line)
+endif
+ifeq ($(strip $(FLOW_DIR)),)
+  $(error FLOW_DIR is not set: config.mk sets it before including timing.mk)
+endif
+
+# CONSTRAINTS
+# SDC_FILE is erased after synthesis, so the hooks find the constraints by these names.
+export BLOCK_SDC_FILE = $(FLOW_DIR)/constraints/barometer_uge.sdc
+export REPAIR_SDC_FILE = $(FLOW_DIR)/constraints/flow.sdc
+export SDC_FILE = $(REPAIR_SDC_FILE)
+
+# SYNTHESIS
+# The RTL uses packages and packed arrays that only the slang reader takes.
+export SYNTH_HDL_FRONTEND = slang
+# The flow reads the period for ABC from the SDC by pattern, which finds nothing in flow.sdc.
+export ABC_CLOCK_PERIOD_IN_PS = 833
+export CORNER = WC
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+
+# Flat synthesis keeps the RTL's register paths (gen_bank[0].u_sram_bank.addr_q) as
+# flat instance names, which the floorplan, scan, depth and crossing checks look up.
+export SYNTH_HIERARCHICAL = 0
+
+# Vt ORDER
+# The first Vt gives the flip-flops, ties, fill and hold buffers. SLVT is named last,
+# and scripts/check_vt_share.tcl holds it to 28% of cells.
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# CELLS
+# The platform assigns DONT_USE_CELLS after this file is read, so the project Makefile
+# gives the flow DONT_USE_CELLS='$$(SCAN_DONT_USE_CELLS)' on its command line.
+# DFFHQx4 has no scan twin. SDFH stays free so that repair can size the swapped flops.
+export SCAN_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*
+
+# TIMING CORNERS
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# CLOCK TREE
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+
+# REPAIR
+# The hooks repair after the tree, once the port delays follow it.
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+export SKIP_REPORT_METRICS = 1
