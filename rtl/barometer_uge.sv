@@ -99,7 +99,7 @@ module barometer_uge
   logic [LANES-1:0][VECTOR_BITS-1:0]  lane_a;
   logic [LANES-1:0][VECTOR_BITS-1:0]  lane_b;
   logic                               lane_enable;
-  logic                               element_high;
+  logic                               element_next;
   logic                               accumulate_first;
   logic                               accumulate_last;
   logic                               results_ready;
@@ -247,7 +247,7 @@ module barometer_uge
     .select_a           (select_a),
     .select_b           (select_b),
     .lane_enable        (lane_enable),
-    .element_high       (element_high),
+    .element_next       (element_next),
     .accumulate_first   (accumulate_first),
     .accumulate_last    (accumulate_last),
     .results_ready      (results_ready),
@@ -280,7 +280,7 @@ module barometer_uge
       .lane_enable      (lane_enable),
       .lane_a           (lane_a[l]),
       .lane_b           (lane_b[l]),
-      .element_high     (element_high),
+      .element_next     (element_next),
       .accumulate_first (accumulate_first),
       .accumulate_last  (accumulate_last),
       .window           (sweep_window),

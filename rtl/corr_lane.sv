@@ -10,7 +10,7 @@ module corr_lane
   // LANE INPUTS AND PASS CONTROL
   input  logic [VECTOR_BITS-1:0] lane_a,
   input  logic [VECTOR_BITS-1:0] lane_b,
-  input  logic                   element_high,     // elements 2 and 3 in this cycle
+  input  logic                   element_next,     // elements 2 and 3 in the next cycle
   input  logic                   accumulate_first,
   input  logic                   accumulate_last,
   input  logic [3:0]             window,
@@ -28,6 +28,7 @@ module corr_lane
   typedef logic [STORED_ROWS-1:0][SUM_BITS-1:0] stored_t;
 
   logic                        lane_clk;
+  logic                        element_high_q;
   logic [PAIR_BITS-1:0]        a_pair;
   logic [PAIR_BITS-1:0]        b_pair;
   tree_t                       re_rows;
@@ -133,8 +134,18 @@ module corr_lane
   endfunction
 
   // STAGE 4: ELEMENT SELECT AND PARTIAL PRODUCTS
-  assign a_pair = element_high ? lane_a[VECTOR_BITS-1:PAIR_BITS] : lane_a[PAIR_BITS-1:0];
-  assign b_pair = element_high ? lane_b[VECTOR_BITS-1:PAIR_BITS] : lane_b[PAIR_BITS-1:0];
+  // Each lane keeps its own copy of the element select, because one register
+  // driving the 512 select inputs of all lanes cost 270 ps of buffering.
+  always_ff @(posedge lane_clk) begin
+    if (!rst_n) begin
+      element_high_q <= 1'b0;
+    end else begin
+      element_high_q <= element_next;
+    end
+  end
+
+  assign a_pair = element_high_q ? lane_a[VECTOR_BITS-1:PAIR_BITS] : lane_a[PAIR_BITS-1:0];
+  assign b_pair = element_high_q ? lane_b[VECTOR_BITS-1:PAIR_BITS] : lane_b[PAIR_BITS-1:0];
 
   // Re = aI bI + aQ bQ and Im = aI bQ - aQ bI, summed over the two elements.
   always_comb begin

@@ -36,7 +36,7 @@ module pass_seq
 
   // LANE CONTROL
   output logic                               lane_enable,
-  output logic                               element_high,
+  output logic                               element_next,
   output logic                               accumulate_first,
   output logic                               accumulate_last,
   output logic                               results_ready,
@@ -75,6 +75,7 @@ module pass_seq
   logic                                busy_q;
   logic                                report_open_q;
   logic [15:0]                         refused_q;
+  logic                                sweep_ended_q;
   logic [15:0]                         sweeps_q;
   logic [NUM_STATIONS-1:0]             enable_q;
   logic [1:0]                          group_size_q;
@@ -208,7 +209,7 @@ module pass_seq
   assign select_load      = first_pipe_q[1];
   assign lane_load        = read_pipe_q[2];
   assign accumulate_first = first_pipe_q[3];
-  assign element_high     = read_pipe_q[4];
+  assign element_next     = read_pipe_q[3];
   assign accumulate_last  = last_pipe_q[4];
   assign results_ready    = last_pipe_q[8];
   assign lane_enable      = lane_enable_q;
@@ -282,6 +283,7 @@ module pass_seq
       report_open_q <= 1'b0;
       refused_q     <= '0;
       sweeps_q      <= '0;
+      sweep_ended_q <= 1'b0;
     end else begin
       sweep_start_q <= start_taken;
       report_open_q <= report_busy || !writer_idle;
@@ -293,7 +295,9 @@ module pass_seq
       if (start_refused && (refused_q != '1)) begin
         refused_q <= refused_q + 1'b1;
       end
-      if ((state_q == FINISH) && sweep_done && (sweeps_q != '1)) begin
+      // The count lags the last mask by a cycle, so that grp_ready does not reach the 16-bit add.
+      sweep_ended_q <= (state_q == FINISH) && sweep_done;
+      if (sweep_ended_q && (sweeps_q != '1)) begin
         sweeps_q <= sweeps_q + 1'b1;
       end
     end
