@@ -680,6 +680,8 @@ module barometer_uge_tb;
     longint beats_before;
     longint pause_at;
     longint report_end;
+    longint restart_cycle;
+    uge_model restarted;
 
     // DR2: start one cycle after the first beat of the case's last report
     load_case("distinct");
@@ -725,9 +727,11 @@ module barometer_uge_tb;
     check(observed_masks.size() == 0 && !grp_valid, "DR2", "no mask before the paused report ends");
     expected = model.sweep(settings);
 
-    // A report offered during the sweep waits for the last bank read
+    // A report offered during the sweep waits for the last bank read. The short report behind it
+    // is the last traffic, so its zero tones must be written with no later beat to close it.
     beats_before = first_beats;
     feedback.push_report(7, 100);
+    feedback.push_report(12, 100, 40, 1'b1);
     collect_sweep(observed);
     candidates = {expected};
     void'(match_sweep("DR2", "1,000-cycle pause mid-report: report not split", observed, candidates));
@@ -758,6 +762,37 @@ module barometer_uge_tb;
     if (order >= 0)
       $display("start and report met in the %s order", order == 0 ? "start-first" : "report-first");
     check_counters("ORDER", 0, 3);
+
+    // MAC restart while a start waits for the open report
+    // The new first beat closes the open report as a short one before the sweep, and the new
+    // report itself waits for the last bank read.
+    settle_feedback();
+    feedback.push_report(4, 256, 30, 1'b0);
+    feedback.drain();
+    start();
+    read_status(status);
+    check(status[BUSY] && status[REPORT_OPEN] && !grp_valid, "ORDER",
+          "start taken while a report stalls after 30 of its 192 beats");
+    restarted = new model;
+    restarted.close_short();
+    expected = restarted.sweep(settings);
+    beats_before = first_beats;
+    restart_cycle = core_cycle;
+    feedback.push_report(10, 256);
+    collect_sweep(observed);
+    candidates = {expected};
+    void'(match_sweep("ORDER", "first beat offered after the start: open report closed short, sweep runs without the new one",
+                      observed, candidates));
+    for (int k = 0; k < 2 * PASS_CYCLES && first_beats == beats_before; k++)
+      @(posedge core_clk);
+    if (first_beats == beats_before)
+      fail("CHECK ORDER restarted report not taken after the sweep");
+    else
+      check(first_beat_cycle >= restart_cycle + (NUM_PASSES - 1) * PASS_CYCLES + PASS_CYCLES / 2, "ORDER",
+            $sformatf("restarted report taken %0d cycles after it was offered, after the last bank read",
+                      first_beat_cycle - restart_cycle));
+    settle_feedback();
+    check_counters("ORDER", 0, 4);
   endtask
 
   // SETTINGS AND THE START HANDSHAKE
