@@ -105,7 +105,14 @@ follows from it, are given in `Cell count and lane choice`_.
 Cell count and lane choice
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-To be filled from the first synthesis.
+The flow's synthesis gives 54,102 cells at four lanes, with 7,094 um2 of
+standard cells (run R01). The lanes take about 40% of the cells, the crossbar
+15%, the normalizer 15% and the decompressor 10%. One lane step moves the
+count by about 6,000 cells. Three lanes would come nearer the original
+estimate of 50,000 cells, but would need 46 passes (23,680 cycles) against the
+throughput target of 17,536, so ``LANES`` stays at 4 and the planned size is
+corrected to about 54,000 cells. The clock tree and the hold buffers on the
+SRAM inputs come on top of that count.
 
 Clocks and resets
 -----------------

@@ -1,0 +1,178 @@
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := final
+
+FLOW_HOME    ?= /opt/orfs/flow
+NUM_CORES    ?= 4
+FLOW_WORK    ?= build/flow
+FLOW_VARIANT ?= base
+OPENROAD     ?= openroad
+SIGNOFF      ?= signoff
+export TMPDIR := /tmp
+
+WORK_HOME := $(abspath $(FLOW_WORK))
+RESULTS   := $(WORK_HOME)/results/asap7/barometer_uge/$(FLOW_VARIANT)
+LOGS      := $(WORK_HOME)/logs/asap7/barometer_uge/$(FLOW_VARIANT)
+CHECKS    := $(WORK_HOME)/checks/$(FLOW_VARIANT)
+
+# The platform sets DONT_USE_CELLS after the design's files are read, so the
+# scan-aware list from timing.mk is given on the flow's command line.
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+       WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) \
+       DONT_USE_CELLS='$$(SCAN_DONT_USE_CELLS)'
+
+# STAGE INPUTS
+# A stage reruns when the content of its inputs changes, never on dates alone:
+# the build folder outlives the checkout, which is laid anew each time. Each
+# stage's hash covers the previous stage's hash, its own input files, the tool
+# versions and any variable given on the command line except NUM_CORES and
+# FLOW_WORK. It is kept beside the stage's result as STAGE.sha256.
+SYNTH_INPUTS ?= rtl flow/constraints flow/config.mk flow/timing.mk $(wildcard flow/scripts/synth*)
+LAYOUT_INPUTS ?= flow
+TOOLS := $(shell $(OPENROAD) -version 2>/dev/null | tail -1) $(shell yosys -V 2>/dev/null) $(FLOW_HOME)
+OVERRIDES := $(sort $(filter-out NUM_CORES=% FLOW_WORK=%,$(MAKEOVERRIDES)))
+
+content = find $(1) -type f -not -name '*~' | LC_ALL=C sort | xargs -r sha256sum
+
+# $(1) stage, $(2) previous stage, $(3) inputs, $(4) ORFS steps, $(5) result
+define stage
+.PHONY: $(1)
+$(1): $(2)
+	@mkdir -p $(RESULTS)
+	@hash=$$$$( { cat $(RESULTS)/$(2).sha256 2>/dev/null || true; \
+	  $(call content,$(3)); echo '$(TOOLS) $(OVERRIDES)'; } | sha256sum | cut -c1-64 ); \
+	if [ -f $(RESULTS)/$(5) ] && [ "$$$$(cat $(RESULTS)/$(1).sha256 2>/dev/null)" = "$$$$hash" ]; then \
+	  echo "$(1): up to date"; \
+	else \
+	  echo "$(1): running"; \
+	  rm -f $(RESULTS)/$(1).sha256; \
+	  $$(ORFS) $(4); \
+	  test -f $(RESULTS)/$(5); \
+	  echo $$$$hash > $(RESULTS)/$(1).sha256; \
+	fi
+endef
+
+# FLOW STAGES
+.PHONY: synth-clean-period
+synth-clean-period:
+	@rm -f $(RESULTS)/clock_period.txt
+
+$(eval $(call stage,synth,synth-clean-period,$(SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth,1_synth.odb))
+$(eval $(call stage,floorplan,synth,$(LAYOUT_INPUTS),do-floorplan,2_floorplan.odb))
+$(eval $(call stage,global-place,floorplan,$(LAYOUT_INPUTS),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,3_3_place_gp.odb))
+$(eval $(call stage,place,global-place,$(LAYOUT_INPUTS),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,3_place.odb))
+$(eval $(call stage,cts,place,$(LAYOUT_INPUTS),do-cts,4_cts.odb))
+$(eval $(call stage,global-route,cts,$(LAYOUT_INPUTS),do-5_1_grt,5_1_grt.odb))
+$(eval $(call stage,route,global-route,$(LAYOUT_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb))
+$(eval $(call stage,final,route,$(LAYOUT_INPUTS),do-finish do-gds,6_final.gds))
+
+.PHONY: elapsed
+elapsed:
+	@$(ORFS) elapsed
+
+# PROJECT CHECKS
+# Each reads a flow database in a fresh OpenROAD session and exits non-zero on
+# a failure or when it cannot read its input.
+CHECK_RUN = $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit
+
+.PHONY: check-floorplan
+check-floorplan: global-place
+	@mkdir -p $(CHECKS)
+	CHECK_ODB=$(RESULTS)/3_3_place_gp.odb \
+	MAX_ROUTING_LAYER=$$($(ORFS) print-MAX_ROUTING_LAYER | sed -n 's/^MAX_ROUTING_LAYER: *//p') \
+	FLOW_DIR=$(CURDIR)/flow \
+	$(CHECK_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(CHECKS)/check_floorplan.log
+
+.PHONY: check-xbar
+check-xbar: global-route
+	@mkdir -p $(CHECKS)
+	CHECK_ODB=$(RESULTS)/5_1_grt.odb FLOW_DIR=$(CURDIR)/flow \
+	$(CHECK_RUN) scripts/check_xbar_usage.tcl 2>&1 | tee $(CHECKS)/check_xbar_usage.log
+
+.PHONY: check-depth
+check-depth: synth
+	@mkdir -p $(CHECKS)
+	NETLIST=$(RESULTS)/1_2_yosys.v $(CHECK_RUN) scripts/check_depth.tcl 2>&1 | tee $(CHECKS)/check_depth.log
+	@status=0; NETLIST=tests/cases/depth_bad.v $(CHECK_RUN) scripts/check_depth.tcl >$(CHECKS)/bad_depth.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then cat $(CHECKS)/bad_depth.log; echo "check_depth.tcl exited $$status on tests/cases/depth_bad.v, not 1"; exit 1; fi; \
+	echo "check_depth.tcl fails on tests/cases/depth_bad.v"
+
+.PHONY: check-vt-share
+check-vt-share: place
+	@mkdir -p $(CHECKS)
+	NETLIST=$(RESULTS)/3_place.odb $(CHECK_RUN) scripts/check_vt_share.tcl 2>&1 | tee $(CHECKS)/check_vt_share.log
+	@status=0; NETLIST=tests/cases/vt_share_bad.v $(CHECK_RUN) scripts/check_vt_share.tcl >$(CHECKS)/bad_vt_share.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then cat $(CHECKS)/bad_vt_share.log; echo "check_vt_share.tcl exited $$status on tests/cases/vt_share_bad.v, not 1"; exit 1; fi; \
+	echo "check_vt_share.tcl fails on tests/cases/vt_share_bad.v"
+
+# Four-state run of the synthesized netlist from unknown flip-flops (DR5), and
+# the same run on a netlist whose grp_valid register has lost its reset.
+.PHONY: check-xcheck
+check-xcheck: synth
+	tests/run_xcheck.sh $(RESULTS)/1_2_yosys.v
+	tests/run_xcheck_bad.sh
+
+# Timing and picture of the placed database, for the run records.
+.PHONY: report-place
+report-place: place
+	@mkdir -p $(CHECKS)
+	ODB=$(RESULTS)/3_place.odb OUT=$(CHECKS)/place_timing.txt $(CHECK_RUN) scripts/report_timing.tcl >/dev/null
+	ODB=$(RESULTS)/3_place.odb OUT=$(CHECKS)/placed.png $(OPENROAD) -python -exit scripts/placement_image.py
+	@head -4 $(CHECKS)/place_timing.txt
+
+# Each check must fail on a bad input made by its script in tests/cases: the
+# placed database with a macro moved into the notch, and a global-route grid
+# crowded on M4.
+BAD := $(CHECKS)/bad
+
+.PHONY: check-own-bad
+check-own-bad: global-place
+	@mkdir -p $(BAD)
+	GOOD_ODB=$(RESULTS)/3_3_place_gp.odb BAD_ODB=$(BAD)/macro_into_notch.odb \
+	$(CHECK_RUN) tests/cases/macro_into_notch.tcl >$(BAD)/macro_into_notch.log 2>&1
+	@if CHECK_ODB=$(BAD)/macro_into_notch.odb MAX_ROUTING_LAYER=M7 FLOW_DIR=$(CURDIR)/flow \
+	  $(CHECK_RUN) scripts/check_floorplan.tcl >$(BAD)/check_floorplan.log 2>&1; then \
+	  echo "check_floorplan.tcl passed a macro in the notch"; exit 1; \
+	fi; \
+	grep "^FAIL" $(BAD)/check_floorplan.log; \
+	grep -q "^FAIL  macros inside the L.*gen_bank" $(BAD)/check_floorplan.log
+	TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef BAD_ODB=$(BAD)/xbar_crowded.odb \
+	$(CHECK_RUN) tests/cases/xbar_crowded.tcl >$(BAD)/xbar_crowded.log 2>&1
+	@if CHECK_ODB=$(BAD)/xbar_crowded.odb FLOW_DIR=$(CURDIR)/flow \
+	  $(CHECK_RUN) scripts/check_xbar_usage.tcl >$(BAD)/check_xbar_usage.log 2>&1; then \
+	  echo "check_xbar_usage.tcl passed a crowded crossbar region"; exit 1; \
+	fi; \
+	grep "^FAIL" $(BAD)/check_xbar_usage.log; \
+	grep -q "^FAIL  M4" $(BAD)/check_xbar_usage.log
+
+# CI
+# CI stops after global placement: the hooks fail that stage on an
+# unconstrained endpoint, an SDC object that matches nothing, an illegal macro
+# or an unconnected supply, and the floorplan check follows.
+.PHONY: ci-place
+ci-place: check-floorplan
+
+.PHONY: ci-early
+ci-early: global-place
+	$(SIGNOFF) run signoff/barometer_uge.toml --early $(RESULTS)/3_3_place_gp.odb
+
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
+
+# SIGN-OFF
+# Rebuilds from an empty flow folder to GDS, then runs the signoff command and
+# the project's own checks. Every step runs, and any failure fails the target.
+OWN_CHECKS ?= check-floorplan check-xbar check-depth check-vt-share check-xcheck
+
+.PHONY: signoff
+signoff:
+	@case "$(WORK_HOME)" in $(CURDIR)/build/?*) ;; *) echo "FLOW_WORK must lie under build/"; exit 1 ;; esac
+	rm -rf $(WORK_HOME)
+	$(MAKE) --no-print-directory final
+	@status=0; \
+	$(SIGNOFF) run signoff/barometer_uge.toml || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
