@@ -34,7 +34,8 @@ OVERRIDES := $(sort $(filter-out NUM_CORES=% FLOW_WORK=%,$(MAKEOVERRIDES)))
 
 content = find $(1) -type f -not -name '*~' | LC_ALL=C sort | xargs -r sha256sum
 
-# $(1) stage, $(2) previous stage, $(3) inputs, $(4) ORFS steps, $(5) result
+# $(1) stage, $(2) previous stage, $(3) inputs, $(4) ORFS steps, $(5) result,
+# $(6) optional shell commands after the steps, each ending in ';'
 define stage
 .PHONY: $(1)
 $(1): $(2)
@@ -47,6 +48,7 @@ $(1): $(2)
 	  echo "$(1): running"; \
 	  rm -f $(RESULTS)/$(1).sha256; \
 	  $$(ORFS) $(4); \
+	  $(6) \
 	  test -f $(RESULTS)/$(5); \
 	  echo $$$$hash > $(RESULTS)/$(1).sha256; \
 	fi
@@ -60,7 +62,9 @@ synth-clean-period:
 $(eval $(call stage,synth,synth-clean-period,$(SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth,1_synth.odb))
 $(eval $(call stage,floorplan,synth,$(LAYOUT_INPUTS),do-floorplan,2_floorplan.odb))
 $(eval $(call stage,global-place,floorplan,$(LAYOUT_INPUTS),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,3_3_place_gp.odb))
-$(eval $(call stage,place,global-place,$(LAYOUT_INPUTS),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,3_place.odb))
+# Setup repair after placement: the clock tree step reads 3_place.odb, so the
+# repaired database takes its name.
+$(eval $(call stage,place,global-place,$(LAYOUT_INPUTS),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing,3_place.odb,cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb;))
 $(eval $(call stage,cts,place,$(LAYOUT_INPUTS),do-cts,4_cts.odb))
 $(eval $(call stage,global-route,cts,$(LAYOUT_INPUTS),do-5_1_grt,5_1_grt.odb))
 $(eval $(call stage,route,global-route,$(LAYOUT_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb))

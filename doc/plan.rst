@@ -169,6 +169,11 @@ notch, 0.45 W by 0.5 H, belongs to the transmit beamformer, so the L is
 with A_std the synthesized standard-cell area after scan replacement and
 1,404.5 um2 the area of one SRAM with its halo. With A_std = 6,500 um2 the L
 is about 38,600 um2, the box about 282 x 176 um and the notch 127 x 88 um.
+The design as placed in run R04 has A_std = 7,642 um2 after scan
+replacement, so the floorplan script gives an L of 41,799 um2 in a core box of
+293.8 x 183.6 um (die 298.1 x 187.9 um) with a notch of 132.2 x 91.8 um.
+H/2 is then 91.8 um, above the 86 um that the east-arm macros need. The
+outline is not frozen yet; it follows the synthesized area until RTL freeze.
 
 The regions follow the data flow (x from the west edge, y from the south
 edge, first estimate):

@@ -14,7 +14,7 @@ Figures
 Item                                R02
 =================================== =============================
 cells after synthesis               54,102
-cells placed (with buffers, taps)   56,013
+cells placed (without taps)         56,013
 standard-cell area after scan swap  7,587 um2
 L core area                         41,799 um2
 utilization of the L                45.0% at start, 46.1% placed
