@@ -3,8 +3,9 @@ Runs
 
 One line per run that decided something. Timing is setup at SS (0.63 V,
 100 C) with the 5% derates, read with ``scripts/report_timing.tcl`` on the
-named database with placement parasitics and ideal clocks. Hold, overflow
-and DRC need the clock tree and routing, which no run has reached yet.
+named database with placement parasitics and ideal clocks. Hold is at SS
+with propagated clocks (R05 only). Overflow and DRC need routing, which no
+run has reached yet.
 
 ===== ======== ============ ========= ========== ==== ======== ===== =========== ======= ===================================
 Run   Commit   Stage        WNS (ps)  TNS (ps)   Hold Overflow DRC   Area (um2)  Cells   Record
@@ -14,6 +15,7 @@ R02   9465798  placement    -55.5     -8,348     n/a  n/a      n/a   8,029      
 R03   61f0b30  placement    -151.0    -7,278     n/a  n/a      n/a   8,033       62,241  r03_placement_after_lane_fix.rst
 R04   703b7f8  placement    -97.2     -7,556     n/a  n/a      n/a   8,000       61,870  r04_placement_scan_en_setup.rst
 R04r  703b7f8  place repair -4.2      -16.0      n/a  n/a      n/a   8,004       61,890  r04_placement_scan_en_setup.rst
+R05   65da0f0  clock tree   -17.3     -90.1      12.4 n/a      n/a   8,418       65,906  r05_clock_tree.rst
 ===== ======== ============ ========= ========== ==== ======== ===== =========== ======= ===================================
 
 Area is the standard-cell area with taps (macros excluded), and for R01 the

@@ -11,7 +11,7 @@ ASAP7 at 1.2 GHz with eight 256x128 SRAMs in an L-shaped outline.
 
 Cell density of the placed database of run R04 after setup repair (green:
 the eight SRAMs, grey: the notch that belongs to the transmit beamformer).
-Clock tree, routing, GDS and sign-off have not been run yet.
+Routing, GDS and sign-off have not been run yet.
 
 ## Targets and results
 
@@ -23,6 +23,7 @@ Clock tree, routing, GDS and sign-off have not been run yet.
 | SLVT share of cells | at most 28% | 9.3% | `scripts/check_vt_share.tcl`, R04 |
 | Utilization of the L at start | 46% | 45.2% at start, 46.0% placed | `scripts/check_floorplan.tcl`, R04 |
 | Crossbar-region global-route usage | under 85% on every signal layer | not measured on the design (script written and seen to fail on a crowded grid) | |
+| Setup and hold after the clock tree, SS, placement parasitics | met | setup -17.3 ps (17 endpoints in one lane stage), hold +12.4 ps | R05, 65da0f0 |
 | Setup and hold after routing, IR drop, DRC, LVS | sign-off | not run | |
 | Cells at synthesis | about 50,000 (estimate; corrected to 54,000 at four lanes) | 54,102 (R01), 55,033 (R03) | R01, R03 |
 
@@ -38,7 +39,8 @@ of the synthesized netlist (`tests/run_xcheck.sh`) passes; it holds the lane
 accumulators' inputs at 0 during reset, because the cell models leave them X
 where the gates give 0 (see `tests/run_xcheck.sh`).
 
-Open: the clock tree, hold, routing, GDS and the whole `signoff run`. Every
+Open: hold at FF, routing, GDS and the whole `signoff run`. After the clock
+tree (R05) setup at SS misses by 17.3 ps in one lane stage. Every
 check that cannot pass yet is listed in `signoff/pending`. The block is not
 signed off. Two mutants survive, and no input that the interface note allows
 shows them (consecutive vectors never share a tone index, and a core reset
