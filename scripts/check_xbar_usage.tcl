@@ -63,7 +63,11 @@ if {[llength $columns] == 0 || [llength $rows] == 0} {
 puts "Gcells in the region: [llength $columns] x [llength $rows]"
 
 # USAGE PER LAYER
+# A track counts as used when the router saw it taken by a wire, an
+# obstruction, a supply shape or its own layer reserve, as in its congestion
+# map. This is stricter than the demand over free tracks in its final report.
 set failures 0
+puts "Usage counts every track taken by wires, obstructions, supply shapes or the router's layer reserve."
 puts [format "      %-6s %10s %10s %8s %12s" layer capacity usage "usage %" "hottest %"]
 foreach name $signal_layers {
   set layer [$tech findLayer $name]
