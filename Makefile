@@ -3,6 +3,7 @@ SHELL := /usr/bin/env bash
 .DEFAULT_GOAL := final
 
 FLOW_HOME    ?= /opt/orfs/flow
+export FLOW_HOME
 NUM_CORES    ?= 4
 FLOW_WORK    ?= build/flow
 FLOW_VARIANT ?= base
@@ -67,8 +68,11 @@ $(eval $(call stage,global-place,floorplan,$(LAYOUT_INPUTS),do-3_1_place_gp_skip
 $(eval $(call stage,place,global-place,$(LAYOUT_INPUTS),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing,3_place.odb,cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb;))
 $(eval $(call stage,cts,place,$(LAYOUT_INPUTS),do-cts,4_cts.odb))
 $(eval $(call stage,global-route,cts,$(LAYOUT_INPUTS),do-5_1_grt,5_1_grt.odb))
-$(eval $(call stage,route,global-route,$(LAYOUT_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb))
-$(eval $(call stage,final,route,$(LAYOUT_INPUTS),do-finish do-gds,6_final.gds))
+$(eval $(call stage,route,global-route,$(LAYOUT_INPUTS),do-5_2_route do-5_3_fillcell,5_3_fillcell.odb))
+# Timing ECO on the routed database: repair with extracted parasitics, then
+# reroute the nets whose cells changed. Its result becomes 5_route.odb.
+$(eval $(call stage,eco,route,$(LAYOUT_INPUTS),run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco,5_route.odb,cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb; $$(ORFS) do-5_route.sdc;))
+$(eval $(call stage,final,eco,$(LAYOUT_INPUTS),do-finish do-gds,6_final.gds))
 
 .PHONY: elapsed
 elapsed:
@@ -115,6 +119,42 @@ check-vt-share: place
 check-xcheck: synth
 	tests/run_xcheck.sh $(RESULTS)/1_2_yosys.v
 	tests/run_xcheck_bad.sh
+
+# The same four-state run on the final netlist, whose clock tree, repair
+# buffers and scan stitching the synthesized one lacks.
+.PHONY: check-xcheck-final
+check-xcheck-final: final
+	tests/run_xcheck.sh $(RESULTS)/6_final.v
+
+# Scan shift through every chain of the final netlist, in the order that the
+# stitcher reports, and the same run on broken copies of it.
+REPORTS := $(WORK_HOME)/reports/asap7/barometer_uge/$(FLOW_VARIANT)
+
+.PHONY: check-scan
+check-scan: final
+	tests/run_scan_shift.sh $(RESULTS)/6_final.v $(REPORTS)/scan_chains.rpt
+	tests/run_scan_shift_bad.sh $(RESULTS)/6_final.v $(REPORTS)/scan_chains.rpt
+
+# Insertion delay and skew of each clock, at every sink and at the port
+# registers, one corner and one mode a session, with the final parasitics.
+.PHONY: check-clocks
+check-clocks: final
+	@mkdir -p $(CHECKS)
+	@status=0; for corner in slow fast; do for mode in func shift; do \
+	  ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef CORNER=$$corner MODE=$$mode \
+	  OUT=$(CHECKS)/clocks_$${corner}_$${mode}.txt $(CHECK_RUN) scripts/report_clocks.tcl \
+	    >$(CHECKS)/clocks_$${corner}_$${mode}.log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL)" $(CHECKS)/clocks_$${corner}_$${mode}.log || status=1; \
+	done; done; exit $$status
+	@mkdir -p $(BAD)
+	GOOD_ODB=$(RESULTS)/6_final.odb BAD_ODB=$(BAD)/clock_skew_bad.odb \
+	$(CHECK_RUN) tests/cases/clock_skew_bad.tcl >$(BAD)/clock_skew_bad.log 2>&1
+	@if ODB=$(BAD)/clock_skew_bad.odb OUT=$(BAD)/clocks_slow_func.txt CORNER=slow MODE=func \
+	  $(CHECK_RUN) scripts/report_clocks.tcl >$(BAD)/report_clocks.log 2>&1; then \
+	  echo "report_clocks.tcl passed port registers behind a delayed clock"; exit 1; \
+	fi; \
+	grep "^FAIL" $(BAD)/report_clocks.log; \
+	grep -q "^FAIL core_clk port register skew" $(BAD)/report_clocks.log
 
 # Timing and picture of the placed database, for the run records.
 .PHONY: report-place
@@ -166,8 +206,10 @@ ci:
 
 # SIGN-OFF
 # Rebuilds from an empty flow folder to GDS, then runs the signoff command and
-# the project's own checks. Every step runs, and any failure fails the target.
-OWN_CHECKS ?= check-floorplan check-xbar check-depth check-vt-share check-xcheck
+# the project's own checks. Every step runs, and any failure fails the target,
+# an open sign-off item too: only SIGNOFF PASS passes.
+OWN_CHECKS ?= check-floorplan check-xbar check-depth check-vt-share check-xcheck \
+              check-xcheck-final check-scan check-clocks
 
 .PHONY: signoff
 signoff:
@@ -175,7 +217,10 @@ signoff:
 	rm -rf $(WORK_HOME)
 	$(MAKE) --no-print-directory final
 	@status=0; \
-	$(SIGNOFF) run signoff/barometer_uge.toml || status=1; \
+	mkdir -p $(CHECKS); \
+	$(SIGNOFF) run signoff/barometer_uge.toml -j $(NUM_CORES) -D flow=$(FLOW_WORK) \
+	  | tee $(CHECKS)/signoff.log || status=1; \
+	grep -q "^SIGNOFF PASS" $(CHECKS)/signoff.log || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \

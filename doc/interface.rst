@@ -37,7 +37,7 @@ Port                      Dir   Width Clock    Meaning
 ``hrdata``                out   32    hclk     read data
 ``hresp``                 out   1     hclk     always OKAY (0)
 ``scan_in``               in    8              scan chain inputs
-``scan_out``              out   8              scan chain outputs, low until the chains are stitched
+``scan_out``              out   8              scan chain outputs, defined only in shift mode
 ``scan_en``               in    1              scan shift enable, low in functional mode
 ``test_mode``             in    1              test mode, low in functional mode
 ========================= ===== ===== ======== =====================================================

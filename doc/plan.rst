@@ -169,11 +169,31 @@ notch, 0.45 W by 0.5 H, belongs to the transmit beamformer, so the L is
 with A_std the synthesized standard-cell area after scan replacement and
 1,404.5 um2 the area of one SRAM with its halo. With A_std = 6,500 um2 the L
 is about 38,600 um2, the box about 282 x 176 um and the notch 127 x 88 um.
-The design as placed in run R04 has A_std = 7,642 um2 after scan
-replacement, so the floorplan script gives an L of 41,799 um2 in a core box of
-293.8 x 183.6 um (die 298.1 x 187.9 um) with a notch of 132.2 x 91.8 um.
-H/2 is then 91.8 um, above the 86 um that the east-arm macros need. The
-outline is not frozen yet; it follows the synthesized area until RTL freeze.
+H/2 must stay above the 86 um that the east-arm macros need.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the state synthesized for runs R04 to R06. From here an
+RTL change needs a reason from a report, a review finding or a failing test,
+and the outline below stays fixed (``A_STD`` in the flow settings).
+
+=============================================== =====================
+Figure                                          Value
+=============================================== =====================
+Synthesized cells (macros excluded)             55,025
+Synthesized standard-cell area                  7,146.9 um2
+A_std, after scan replacement                   7,641.7 um2
+L core area at 46% (target)                     41,038.6 um2
+L core area on the placement grid               41,799.1 um2
+Core box W x H                                  293.760 x 183.600 um
+Notch W x H                                     132.192 x 91.800 um
+Die W x H                                       298.080 x 187.920 um
+H/2                                             91.8 um
+=============================================== =====================
+
+The core box is rounded up to the row height and the placement grid, so the
+L is 1.9% above the target and the start utilization is 45.2%.
 
 The regions follow the data flow (x from the west edge, y from the south
 edge, first estimate):

@@ -19,9 +19,10 @@ export ADDITIONAL_LEFS += $(PLATFORM_HOME)/asap7/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS += $(PLATFORM_HOME)/asap7/lib/NLDM/fakeram_256x128.lib
 
 # FLOORPLAN
-# A_STD fixes the outline at RTL freeze. Left empty, the floorplan script sizes
-# the L from the synthesized cell area of the netlist after scan replacement.
-export A_STD ?=
+# The outline is frozen with the RTL: A_STD is the synthesized standard-cell area
+# after scan replacement (um2) at freeze. Left empty, the floorplan script sizes
+# the L from the netlist at hand.
+export A_STD ?= 7641.7
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/scripts/floorplan.tcl
 export FOOTPRINT_TCL       = $(FLOW_DIR)/scripts/pins.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scripts/post_floorplan.tcl

@@ -1,10 +1,14 @@
 include = "signoff/barometer_uge.limits.toml"
 design = "design.json"
 
+# The flow's work folder; make signoff passes its own with -D.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/barometer_uge/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/barometer_uge/base/6_final.odb"
-gds = "build/flow/results/asap7/barometer_uge/base/6_final.gds"
+synth = "$flow/results/asap7/barometer_uge/base/1_2_yosys.v"
+odb = "$flow/results/asap7/barometer_uge/base/6_final.odb"
+gds = "$flow/results/asap7/barometer_uge/base/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"

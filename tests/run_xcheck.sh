@@ -34,7 +34,7 @@ sed -E 's/_ASAP7_75t_(L|SL|SRAM)\b/_ASAP7_75t_R/g' "$netlist" > "$out/netlist.v"
 # every pass although the gates clear it. Their inputs are held at zero while the core reset is
 # asserted, and they take that value only if the lane clock gate is open in reset.
 awk -v quote="'" '
-  /^ *DFF[A-Za-z0-9_]* / { instance = $2; data = ""; output = ""; next }
+  /^ *S?DF[FH][A-Za-z0-9_]* / { instance = $2; data = ""; output = ""; next }
   instance != "" && /^ *\.D\(/ { data = $0; sub(/^[^(]*\(/, "", data); sub(/\),? *$/, "", data) }
   instance != "" && /^ *\.QN?\(/ { output = $0 }
   instance != "" && /\);/ {

@@ -30,7 +30,7 @@ module reset_xcheck_tb;
   wire [31:0] hrdata;
   wire hresp;
   wire [7:0] scan_out;
-  logic [12:0] controls;
+  logic [4:0] controls;
   integer errors = 0;
   integer core_cycles = 0;
   integer cycle;
@@ -65,11 +65,12 @@ module reset_xcheck_tb;
   // Outputs are sampled on the falling edge of core_clk, away from both clocks' rising edges.
   task automatic check_controls(input string when);
     // Icarus 13 can report a concatenation as unknown in $isunknown although every bit is 0 or
-    // 1, so the outputs are copied to a variable first.
-    controls = {fb_tready, grp_valid, grp_last, hreadyout, hresp, scan_out};
+    // 1, so the outputs are copied to a variable first. scan_out is left out: once the chains
+    // are stitched it shows the last flip-flop of its chain, which only shift mode defines.
+    controls = {fb_tready, grp_valid, grp_last, hreadyout, hresp};
     if ($isunknown(controls)) begin
-      $display("XCHECK FAIL %s: fb_tready=%b grp_valid=%b grp_last=%b hreadyout=%b hresp=%b scan_out=%b",
-               when, fb_tready, grp_valid, grp_last, hreadyout, hresp, scan_out);
+      $display("XCHECK FAIL %s: fb_tready=%b grp_valid=%b grp_last=%b hreadyout=%b hresp=%b",
+               when, fb_tready, grp_valid, grp_last, hreadyout, hresp);
       errors++;
     end
     if (grp_valid === 1'b1 && $isunknown(grp_mask)) begin
