@@ -216,6 +216,11 @@ signoff:
 	@case "$(WORK_HOME)" in $(CURDIR)/build/?*) ;; *) echo "FLOW_WORK must lie under build/"; exit 1 ;; esac
 	rm -rf $(WORK_HOME)
 	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory signoff-checks
+
+# The checks of make signoff on the flow folder as it stands.
+.PHONY: signoff-checks
+signoff-checks: final
 	@status=0; \
 	mkdir -p $(CHECKS); \
 	$(SIGNOFF) run signoff/barometer_uge.toml -j $(NUM_CORES) -D flow=$(FLOW_WORK) \

@@ -140,6 +140,17 @@ gate is enabled while its domain's reset is asserted (DR5). Clock gates sit on
 the operand register (loads every other cycle), on the lanes (sweep only) and
 on the decompressor (reports only).
 
+The port budgets are measured from each clock's mean arrival at its
+registers, so a port register that is clocked early or late loses that
+difference from its budget. We hold the spread of clock arrival among the
+port registers (those reached from an input port, or reaching an output port,
+through logic alone, the resets included) to 60 ps on ``core_clk`` and 100 ps
+on ``hclk`` at both corners. A port register then sits no more than about
+30 ps (``core_clk``) or 50 ps (``hclk``) from the mean, 4% and 2% of the
+periods. ``scripts/report_clocks.tcl`` gives these
+spreads with the insertion delay of each clock, and ``make check-clocks`` runs
+it at each corner and mode on the final database.
+
 In mode ``shift`` both clocks run at 10 ns with ``scan_en`` and ``test_mode``
 held at 1. The flow's own repair constraints leave both free, because OpenSTA
 passes no edge through an ICG whose test enable is held at 1, and shift paths

@@ -48,7 +48,7 @@ step cases sh -c 'python3 model/gen_cases.py && git diff --exit-code -- tests/ca
 
 # FUNCTION
 step units tests/run_units.sh
-step function signoff_partial build/ci/function --only lock,design,bench,mutants
+step function signoff_partial build/ci/function --only lock,design,bench,coverage,mutants
 
 # IMPLEMENTATION THROUGH GLOBAL PLACEMENT
 step place make ci-place NUM_CORES="${NUM_CORES:-8}"
