@@ -338,6 +338,24 @@ mask counts as delivered. From the next edge on, no transfer is taken.
 When both resets are asserted together, each side behaves as above and no
 start is pending afterwards.
 
+Scan and test
+-------------
+
+The flip-flops are replaced by scan flip-flops and stitched into eight chains
+during layout. Chains 0 to 6 are clocked by ``core_clk`` and chain 7 by
+``hclk``, so no chain crosses a clock. Shift runs at 100 MHz on both clocks
+with ``scan_en`` and ``test_mode`` high. The resets are synchronous and the
+scan multiplexer bypasses them, so their level does not matter during shift.
+Each scan flip-flop passes its inverted output to the next, so a chain of L
+flip-flops returns its input L cycles later, inverted when L is odd. The
+chains and their lengths are listed by the stitcher in ``scan_chains.rpt`` of
+the flow's reports, about 870 flip-flops on each ``core_clk`` chain and 715 on
+the ``hclk`` chain.
+
+``scan_en`` also drives the test enable of every clock gate, so the gated
+registers shift with the others. ``test_mode`` disables the SRAMs, so their read
+data is unknown and must be treated as an unknown source in capture.
+
 Ordering summary
 ----------------
 
