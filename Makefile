@@ -29,7 +29,10 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 # versions and any variable given on the command line except NUM_CORES and
 # FLOW_WORK. It is kept beside the stage's result as STAGE.sha256.
 SYNTH_INPUTS ?= rtl flow/constraints flow/config.mk flow/timing.mk $(wildcard flow/scripts/synth*)
-LAYOUT_INPUTS ?= flow
+# The timing ECO's script is read by the eco stage alone, so the stages before
+# it leave it out of their hashes.
+LAYOUT_INPUTS ?= $(filter-out flow/scripts/eco_%,$(shell find flow -type f -not -name '*~'))
+ECO_INPUTS ?= flow
 TOOLS := $(shell $(OPENROAD) -version 2>/dev/null | tail -1) $(shell yosys -V 2>/dev/null) $(FLOW_HOME)
 OVERRIDES := $(sort $(filter-out NUM_CORES=% FLOW_WORK=%,$(MAKEOVERRIDES)))
 
@@ -71,8 +74,8 @@ $(eval $(call stage,global-route,cts,$(LAYOUT_INPUTS),do-5_1_grt,5_1_grt.odb))
 $(eval $(call stage,route,global-route,$(LAYOUT_INPUTS),do-5_2_route do-5_3_fillcell,5_3_fillcell.odb))
 # Timing ECO on the routed database: repair with extracted parasitics, then
 # reroute the nets whose cells changed. Its result becomes 5_route.odb.
-$(eval $(call stage,eco,route,$(LAYOUT_INPUTS),run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco,5_route.odb,cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb; $$(ORFS) do-5_route.sdc;))
-$(eval $(call stage,final,eco,$(LAYOUT_INPUTS),do-finish do-gds,6_final.gds))
+$(eval $(call stage,eco,route,$(ECO_INPUTS),run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco,5_route.odb,cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb; $$(ORFS) do-5_route.sdc;))
+$(eval $(call stage,final,eco,$(ECO_INPUTS),do-finish do-gds,6_final.gds))
 
 .PHONY: elapsed
 elapsed:

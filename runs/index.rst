@@ -16,6 +16,7 @@ R03   61f0b30  placement    -151.0    -7,278     n/a  n/a      n/a   8,033      
 R04   703b7f8  placement    -97.2     -7,556     n/a  n/a      n/a   8,000       61,870  r04_placement_scan_en_setup.rst
 R04r  703b7f8  place repair -4.2      -16.0      n/a  n/a      n/a   8,004       61,890  r04_placement_scan_en_setup.rst
 R05   65da0f0  clock tree   -17.3     -90.1      12.4 n/a      n/a   8,418       65,906  r05_clock_tree.rst
+R06   17a638d  global route -6.6      -6.6       10.0 0        n/a   n/a         n/a     r06_global_route.rst
 ===== ======== ============ ========= ========== ==== ======== ===== =========== ======= ===================================
 
 Area is the standard-cell area with taps (macros excluded), and for R01 the

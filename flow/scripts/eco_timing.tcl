@@ -38,6 +38,75 @@ repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 
+# CORE RESET CROSSING
+# core_rst_n reaches the hclk synchronizer at the end of the tree that fans it
+# out to the core_clk registers, and its crossing bound takes no clock latency.
+# If that path still misses, the synchronizer's gate gets its own inverter or
+# buffer from the port buffer, placed beside it.
+set sync_data [get_pins -quiet {u_ahb_regs.u_core_reset_sync.stage1_q*/D}]
+if {[llength $sync_data] != 1} {
+  error "eco: the core reset synchronizer's first stage was not found"
+}
+# The pin's slack property is in the SDC's unit (ps).
+set sync_slack [get_property $sync_data slack_max]
+if {$sync_slack < 0} {
+  set port_net [[[$block findBTerm core_rst_n] getNet] getName]
+  set port_buffer ""
+  foreach iterm [[$block findNet $port_net] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set port_buffer [$iterm getInst]
+    }
+  }
+  set tree_net [[$port_buffer findITerm Y] getNet]
+
+  # The gate input that the reset tree drives, and its polarity
+  set gate [[[[$block findInst [get_full_name [get_cells -of_objects $sync_data]]] findITerm D] getNet] getITerms]
+  set gate_inst ""
+  foreach iterm $gate {
+    if {[$iterm isOutputSignal]} {
+      set gate_inst [$iterm getInst]
+    }
+  }
+  set branch_pin ""
+  foreach iterm [$gate_inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    set inverted 0
+    for {set depth 0} {$depth < 8 && $net ne $tree_net} {incr depth} {
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      if {$driver eq "" || ![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName]]} break
+      if {[string match *INV* [[$driver getMaster] getName]]} {
+        set inverted [expr {!$inverted}]
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    if {$net eq $tree_net} {
+      set branch_pin $iterm
+      set branch_inverted $inverted
+    }
+  }
+  if {$branch_pin eq ""} {
+    error "eco: no input of [$gate_inst getName] is driven from core_rst_n through buffers"
+  }
+  set master_name [expr {$branch_inverted ? "INVx3_ASAP7_75t_L" : "BUFx3_ASAP7_75t_L"}]
+  set branch_cell [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] core_reset_sync_branch]
+  set branch_net [odb::dbNet_create $block core_reset_sync_branch]
+  [$branch_cell findITerm A] connect $tree_net
+  [$branch_cell findITerm Y] connect $branch_net
+  $branch_pin disconnect
+  $branch_pin connect $branch_net
+  $branch_cell setLocation {*}[$gate_inst getLocation]
+  $branch_cell setPlacementStatus PLACED
+  detailed_placement
+  puts [format "eco: core reset synchronizer at %.1f ps, given %s from %s" \
+    $sync_slack $master_name [$port_buffer getName]]
+}
+
 # CHANGED NETS
 # A net is rerouted when one of its instances is new, resized or moved. Its
 # detailed wires go, so that the router lays it again along the new guides.
