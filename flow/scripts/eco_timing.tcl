@@ -30,6 +30,38 @@ foreach inst [$block getInsts] {
 # REPAIR
 remove_fillers
 global_route -start_incremental
+
+# SRAM CLOCK BUFFERS
+# The tree step puts each SRAM's clock buffer halfway to the pin, and the wire
+# left after it gave the SRAM clock pins the slowest edges of the tree (up to
+# 113 ps at TT with M5 estimates, against 33 ps at any register). Each buffer
+# moves beside its pin, outside the macro, so that the long wire is driven by
+# the tree buffer above it.
+set scale [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set clock_net [[$inst findITerm clk] getNet]
+  set clock_buffer ""
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set clock_buffer [$iterm getInst]
+    }
+  }
+  if {$clock_buffer eq "" || ![string match sram_clock_buffer_* [$clock_buffer getName]]} {
+    error "eco: [$inst getName] clk is not driven by an SRAM clock buffer"
+  }
+  lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
+  set box [$inst getBBox]
+  set width [[$clock_buffer getMaster] getWidth]
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    set x [expr {[$box xMin] - $width - 3 * $scale}]
+  } else {
+    set x [expr {[$box xMax] + 3 * $scale}]
+  }
+  $clock_buffer setLocation $x [expr {round($pin_y)}]
+  puts "eco: [$clock_buffer getName] beside [$inst getName] clk"
+}
+detailed_placement
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
