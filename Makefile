@@ -26,15 +26,15 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 # A stage reruns when the content of its inputs changes, never on dates alone:
 # the build folder outlives the checkout, which is laid anew each time. Each
 # stage's hash covers the previous stage's hash, its own input files, the tool
-# versions and any variable given on the command line except NUM_CORES and
-# FLOW_WORK. It is kept beside the stage's result as STAGE.sha256.
+# versions and any variable given on the command line except NUM_CORES,
+# FLOW_WORK and SIGNOFF_ARGS. It is kept beside the stage's result as STAGE.sha256.
 SYNTH_INPUTS ?= rtl flow/constraints flow/config.mk flow/timing.mk $(wildcard flow/scripts/synth*)
 # The timing ECO's script is read by the eco stage alone, so the stages before
 # it leave it out of their hashes.
 LAYOUT_INPUTS ?= $(filter-out flow/scripts/eco_%,$(shell find flow -type f -not -name '*~'))
 ECO_INPUTS ?= flow
 TOOLS := $(shell $(OPENROAD) -version 2>/dev/null | tail -1) $(shell yosys -V 2>/dev/null) $(FLOW_HOME)
-OVERRIDES := $(sort $(filter-out NUM_CORES=% FLOW_WORK=%,$(MAKEOVERRIDES)))
+OVERRIDES := $(sort $(filter-out NUM_CORES=% FLOW_WORK=% SIGNOFF_ARGS=%,$(MAKEOVERRIDES)))
 
 content = find $(1) -type f -not -name '*~' | LC_ALL=C sort | xargs -r sha256sum
 
@@ -108,10 +108,12 @@ check-depth: synth
 	if [ $$status -ne 1 ]; then cat $(CHECKS)/bad_depth.log; echo "check_depth.tcl exited $$status on tests/cases/depth_bad.v, not 1"; exit 1; fi; \
 	echo "check_depth.tcl fails on tests/cases/depth_bad.v"
 
+# Vt swaps in the later repairs and the ECO move the share, so it is read on the
+# final database.
 .PHONY: check-vt-share
-check-vt-share: place
+check-vt-share: final
 	@mkdir -p $(CHECKS)
-	NETLIST=$(RESULTS)/3_place.odb $(CHECK_RUN) scripts/check_vt_share.tcl 2>&1 | tee $(CHECKS)/check_vt_share.log
+	NETLIST=$(RESULTS)/6_final.odb $(CHECK_RUN) scripts/check_vt_share.tcl 2>&1 | tee $(CHECKS)/check_vt_share.log
 	@status=0; NETLIST=tests/cases/vt_share_bad.v $(CHECK_RUN) scripts/check_vt_share.tcl >$(CHECKS)/bad_vt_share.log 2>&1 || status=$$?; \
 	if [ $$status -ne 1 ]; then cat $(CHECKS)/bad_vt_share.log; echo "check_vt_share.tcl exited $$status on tests/cases/vt_share_bad.v, not 1"; exit 1; fi; \
 	echo "check_vt_share.tcl fails on tests/cases/vt_share_bad.v"
@@ -221,12 +223,14 @@ signoff:
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory signoff-checks
 
-# The checks of make signoff on the flow folder as it stands.
+# The checks of make signoff on the flow folder as it stands. SIGNOFF_ARGS=--record
+# writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 .PHONY: signoff-checks
 signoff-checks: final
 	@status=0; \
 	mkdir -p $(CHECKS); \
-	$(SIGNOFF) run signoff/barometer_uge.toml -j $(NUM_CORES) -D flow=$(FLOW_WORK) \
+	$(SIGNOFF) run signoff/barometer_uge.toml -j $(NUM_CORES) -D flow=$(FLOW_WORK) $(SIGNOFF_ARGS) \
 	  | tee $(CHECKS)/signoff.log || status=1; \
 	grep -q "^SIGNOFF PASS" $(CHECKS)/signoff.log || status=1; \
 	for check in $(OWN_CHECKS); do \
