@@ -65,7 +65,11 @@ detailed_placement
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
-repair_timing_helper -setup
+# The routed database keeps the guides of the first global route, which no
+# longer reach every pin of a net that repair has changed since (RSZ-0074 when
+# a net is rebuffered from them). Setup is therefore repaired by Vt swap and
+# sizing only.
+repair_timing_helper -setup -sequence vt_swap,sizeup
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
@@ -164,6 +168,16 @@ dict for {name state} $before {
     incr removed_insts
   }
 }
+# The nets of the detailed router's last violations are laid again too.
+set drc_report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+foreach name [regexp -all -inline {net:[^ \t\n]+} [read $drc_report]] {
+  set net [$block findNet [string range $name 4 end]]
+  if {$net ne "NULL"} {
+    dict set changed_nets [$net getName] $net
+  }
+}
+close $drc_report
+
 dict for {name net} $changed_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
