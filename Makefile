@@ -72,10 +72,13 @@ $(eval $(call stage,place,global-place,$(LAYOUT_INPUTS),do-3_4_place_resized do-
 $(eval $(call stage,cts,place,$(LAYOUT_INPUTS),do-cts,4_cts.odb))
 $(eval $(call stage,global-route,cts,$(LAYOUT_INPUTS),do-5_1_grt,5_1_grt.odb))
 $(eval $(call stage,route,global-route,$(LAYOUT_INPUTS),do-5_2_route do-5_3_fillcell,5_3_fillcell.odb))
-# Timing ECO on the routed database: repair with extracted parasitics, then
-# reroute the nets whose cells changed. Its result becomes 5_route.odb.
-$(eval $(call stage,eco,route,$(ECO_INPUTS),run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco,5_route.odb,cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb; $$(ORFS) do-5_route.sdc;))
-$(eval $(call stage,final,eco,$(ECO_INPUTS),do-finish do-gds,6_final.gds))
+$(eval $(call stage,final,route,$(ECO_INPUTS),do-5_route do-5_route.sdc do-finish do-gds,6_final.gds))
+
+# Timing ECO on the routed database, off the path to final: it repairs with
+# extracted parasitics and routes the changed nets again, into 5_4_eco.odb. Its
+# detailed route still lays every net again rather than the changed ones (run
+# R07), so final does not take it yet.
+$(eval $(call stage,eco,route,$(ECO_INPUTS),run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco,5_4_eco.odb))
 
 .PHONY: elapsed
 elapsed:
