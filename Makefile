@@ -29,9 +29,9 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 # versions and any variable given on the command line except NUM_CORES,
 # FLOW_WORK and SIGNOFF_ARGS. It is kept beside the stage's result as STAGE.sha256.
 SYNTH_INPUTS ?= rtl flow/constraints flow/config.mk flow/timing.mk $(wildcard flow/scripts/synth*)
-# The timing ECO's script is read by the eco stage alone, so the stages before
-# it leave it out of their hashes.
-LAYOUT_INPUTS ?= $(filter-out flow/scripts/eco_%,$(shell find flow -type f -not -name '*~'))
+# The timing ECO's script and the final report's hook are read by the last
+# stages alone, so the stages before them leave them out of their hashes.
+LAYOUT_INPUTS ?= $(filter-out flow/scripts/eco_% flow/scripts/final_%,$(shell find flow -type f -not -name '*~'))
 ECO_INPUTS ?= flow
 TOOLS := $(shell $(OPENROAD) -version 2>/dev/null | tail -1) $(shell yosys -V 2>/dev/null) $(FLOW_HOME)
 OVERRIDES := $(sort $(filter-out NUM_CORES=% FLOW_WORK=% SIGNOFF_ARGS=%,$(MAKEOVERRIDES)))
@@ -72,7 +72,9 @@ $(eval $(call stage,place,global-place,$(LAYOUT_INPUTS),do-3_4_place_resized do-
 $(eval $(call stage,cts,place,$(LAYOUT_INPUTS),do-cts,4_cts.odb))
 $(eval $(call stage,global-route,cts,$(LAYOUT_INPUTS),do-5_1_grt,5_1_grt.odb))
 $(eval $(call stage,route,global-route,$(LAYOUT_INPUTS),do-5_2_route do-5_3_fillcell,5_3_fillcell.odb))
-$(eval $(call stage,final,route,$(ECO_INPUTS),do-5_route do-5_route.sdc do-finish do-gds,6_final.gds))
+# The final report's hook is given here rather than in config.mk, so that it
+# stays out of the hashes of the earlier stages.
+$(eval $(call stage,final,route,$(ECO_INPUTS),PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/scripts/final_report_pre.tcl do-5_route do-5_route.sdc do-finish do-gds,6_final.gds))
 
 # Timing ECO on the routed database, off the path to final: it repairs with
 # extracted parasitics and routes the changed nets again, into 5_4_eco.odb. Its
