@@ -82,6 +82,25 @@ $(eval $(call stage,final,route,$(ECO_INPUTS),PRE_FINAL_REPORT_TCL=$(CURDIR)/flo
 # R07), so final does not take it yet.
 $(eval $(call stage,eco,route,$(ECO_INPUTS),run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco,5_4_eco.odb))
 
+# HAND-OFF VIEWS
+# Each timing view is written in a session with its corner alone loaded, since
+# with both loaded the fast view takes the slow clock-to-output.
+HANDOFF := $(abspath build/handoff)
+
+.PHONY: handoff
+handoff: final
+	@mkdir -p $(HANDOFF)
+	for corner in slow fast; do \
+	  $(ORFS) do-generate_abstract CORNERS=$$corner; \
+	  cp $(RESULTS)/barometer_uge_$$corner.lib $(HANDOFF)/barometer_uge_$$corner.lib; \
+	done
+	cp $(RESULTS)/barometer_uge.lef $(HANDOFF)/barometer_uge.lef
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/barometer_uge.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/barometer_uge.v
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/barometer_uge.spef
+	cp flow/constraints/barometer_uge.sdc $(HANDOFF)/barometer_uge.sdc
+	@ls -l $(HANDOFF)
+
 .PHONY: elapsed
 elapsed:
 	@$(ORFS) elapsed

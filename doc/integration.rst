@@ -10,16 +10,16 @@ time and verify it. The ports and the register map are in the interface note
 Hand-off views
 --------------
 
-``make signoff`` builds the block from a clean checkout and leaves the
-hand-off views under ``build/handoff/``:
+``make handoff`` leaves the hand-off views of the final build under
+``build/handoff/``:
 
 ========================= ==============================================
 View                      Use
 ========================= ==============================================
 ``barometer_uge.gds``     layout, cells as instances
 ``barometer_uge.lef``     abstract for the top-level floorplan
-``barometer_uge_ss.lib``  timing view at SS, 0.63 V, 100 C
-``barometer_uge_ff.lib``  timing view at FF
+``barometer_uge_slow.lib`` timing view at SS, 0.63 V, 100 C
+``barometer_uge_fast.lib`` timing view at FF
 ``barometer_uge.v``       final netlist
 ``barometer_uge.spef``    extracted parasitics
 ``barometer_uge.sdc``     the block's sign-off constraints
@@ -27,7 +27,10 @@ View                      Use
 
 Each timing view is written in an OpenROAD session of its own with one
 corner loaded, because with several corners loaded the fast view takes the
-slow clock-to-output and hides hold misses at the top.
+slow clock-to-output and hides hold misses at the top. The views are written
+from the block's constraints, whose ``set_driving_cell`` on every input
+(BUFx2) is counted into each arc from the clock port, so flat timing at the
+top is the reference for hold at the block's ports.
 
 Outline and pins
 ----------------
@@ -53,6 +56,23 @@ them.
 
 In scan shift mode both clocks run at 10 ns with ``scan_en`` and ``test_mode``
 at 1.
+
+Clock insertion delay from the clock port to the block's sinks, with the
+final extraction of run R07 (``make check-clocks``):
+
+============ ======= ============================ ==========================
+Clock        Corner  All sinks (min, mean, max)   Port registers, spread
+============ ======= ============================ ==========================
+``core_clk`` SS      287.4, 309.8, 381.0 ps       67.0 ps
+``hclk``     SS      191.0, 202.6, 212.9 ps       21.9 ps
+``core_clk`` FF      160.7, 176.4, 241.7 ps       58.9 ps
+``hclk``     FF      109.2, 115.5, 122.9 ps       13.7 ps
+============ ======= ============================ ==========================
+
+The SRAM clock pins are the latest ``core_clk`` sinks (351.7 to 381.0 ps at
+SS). The port budgets of the block's constraints count from the mean arrival
+at its registers, so the top's clock tree should deliver each clock to the
+block's clock port with the top's own mean register latency less this mean.
 
 Resets
 ------

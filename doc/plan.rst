@@ -185,7 +185,7 @@ H/2 must stay above the 86 um that the east-arm macros need.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at the state synthesized for runs R04 to R06. From here an
+The RTL is frozen at the state synthesized for runs R04 to R07. From here an
 RTL change needs a reason from a report, a review finding or a failing test,
 and the outline below stays fixed (``A_STD`` in the flow settings).
 

@@ -2,10 +2,12 @@ Runs
 ====
 
 One line per run that decided something. Timing is setup at SS (0.63 V,
-100 C) with the 5% derates, read with ``scripts/report_timing.tcl`` on the
-named database with placement parasitics and ideal clocks. Hold is at SS
-with propagated clocks (R05 only). Overflow and DRC need routing, which no
-run has reached yet.
+100 C) with the 5% derates. Up to R05 it was read with
+``scripts/report_timing.tcl`` on the named database with placement
+parasitics (ideal clocks before R05), R06 gives the global-route stage's own
+repair figures, and R07 the sign-off run on the extracted final layout, whose
+hold figure is the worst of SS and FF. DRC is the detailed router's count of
+violation places.
 
 ===== ======== ============ ========= ========== ==== ======== ===== =========== ======= ===================================
 Run   Commit   Stage        WNS (ps)  TNS (ps)   Hold Overflow DRC   Area (um2)  Cells   Record
@@ -17,6 +19,7 @@ R04   703b7f8  placement    -97.2     -7,556     n/a  n/a      n/a   8,000      
 R04r  703b7f8  place repair -4.2      -16.0      n/a  n/a      n/a   8,004       61,890  r04_placement_scan_en_setup.rst
 R05   65da0f0  clock tree   -17.3     -90.1      12.4 n/a      n/a   8,418       65,906  r05_clock_tree.rst
 R06   17a638d  global route -6.6      -6.6       10.0 0        n/a   n/a         n/a     r06_global_route.rst
+R07   88efccf  GDS, signoff -13.8     -162.5     -3.0 0        2     8,471       66,394  r07_clean_build.rst
 ===== ======== ============ ========= ========== ==== ======== ===== =========== ======= ===================================
 
 Area is the standard-cell area with taps (macros excluded), and for R01 the
