@@ -61,3 +61,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_sweep_cycles"
 max = 17536                         # 34 passes of 512 cycles at four lanes, plus 128
+
+# Outline frozen with the RTL: a 298.080 x 187.920 um box around the L,
+# whose core holds the logic and the eight SRAMs at 46% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 56015.2
