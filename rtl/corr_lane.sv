@@ -22,13 +22,14 @@ module corr_lane
   localparam int PAIR_BITS = 2 * 2 * ELEMENT_BITS;
   localparam int TREE_ROWS = 33;                  // 4 products of 8 rows, and the constant row
   localparam int STORED_ROWS = 5;
+  localparam int SELECT_COPIES = 8;               // four bytes of each operand pair
 
   typedef logic [SUM_BITS-1:0]                  row_t;
   typedef logic [TREE_ROWS-1:0][SUM_BITS-1:0]   tree_t;
   typedef logic [STORED_ROWS-1:0][SUM_BITS-1:0] stored_t;
 
   logic                        lane_clk;
-  logic                        element_high_q;
+  logic [SELECT_COPIES-1:0]    element_high_q;  // one copy per operand byte
   logic [PAIR_BITS-1:0]        a_pair;
   logic [PAIR_BITS-1:0]        b_pair;
   tree_t                       re_rows;
@@ -134,18 +135,25 @@ module corr_lane
   endfunction
 
   // STAGE 4: ELEMENT SELECT AND PARTIAL PRODUCTS
-  // Each lane keeps its own copy of the element select, because one register
-  // driving the 512 select inputs of all lanes cost 270 ps of buffering.
-  always_ff @(posedge lane_clk) begin
-    if (!rst_n) begin
-      element_high_q <= 1'b0;
-    end else begin
-      element_high_q <= element_next;
+  // Each operand byte has its own copy of the element select, so that no select net fans out
+  // beyond its eight multiplexers. One register a lane drove 64 selects through a buffer tree
+  // ahead of the multiply, and that tree was the slowest path after routing. keep stops
+  // synthesis from merging the equal copies.
+  for (genvar copy = 0; copy < SELECT_COPIES; copy++) begin : gen_select
+    (* keep *)
+    always_ff @(posedge lane_clk) begin
+      if (!rst_n) begin
+        element_high_q[copy] <= 1'b0;
+      end else begin
+        element_high_q[copy] <= element_next;
+      end
     end
   end
 
-  assign a_pair = element_high_q ? lane_a[VECTOR_BITS-1:PAIR_BITS] : lane_a[PAIR_BITS-1:0];
-  assign b_pair = element_high_q ? lane_b[VECTOR_BITS-1:PAIR_BITS] : lane_b[PAIR_BITS-1:0];
+  for (genvar byte_index = 0; byte_index < PAIR_BITS / 8; byte_index++) begin : gen_pair
+    assign a_pair[8*byte_index +: 8] = element_high_q[byte_index] ? lane_a[PAIR_BITS+8*byte_index +: 8] : lane_a[8*byte_index +: 8];
+    assign b_pair[8*byte_index +: 8] = element_high_q[SELECT_COPIES/2+byte_index] ? lane_b[PAIR_BITS+8*byte_index +: 8] : lane_b[8*byte_index +: 8];
+  end
 
   // Re = aI bI + aQ bQ and Im = aI bQ - aQ bI, summed over the two elements.
   always_comb begin

@@ -18,6 +18,9 @@ module sram_bank
   logic                    macro_enable;
 
   // REQUEST REGISTERS
+  // Every bank gets the same request address, and flat synthesis would merge the eight
+  // address registers into one set far from most macros. keep holds one set per bank.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       addr_q <= '0;
