@@ -151,6 +151,48 @@ periods. ``scripts/report_clocks.tcl`` gives these
 spreads with the insertion delay of each clock, and ``make check-clocks`` runs
 it at each corner and mode on the final database.
 
+Clock tree
+~~~~~~~~~~
+
+Both trees are built by the flow's tree builder after placement, with the
+targets below. ``core_clk`` drives 6,081 sinks (register clock pins, nine
+clock gates and the eight SRAM clock pins) and ``hclk`` 715.
+
+================================ ============================================
+Item                             Target or rule
+================================ ============================================
+skew at the port registers       at most 60 ps (``core_clk``) and 100 ps
+                                 (``hclk``) at SS and FF, so that each lies
+                                 within the 5% of the period (41.7 ps) that
+                                 the port budgets allow
+insertion delay                  at most 400 ps at SS; the integration note
+                                 gives each clock's latency for the SoC
+SRAM clock pins                  10 ps ahead of the mean register arrival,
+                                 within 15 ps
+clock-pin slew                   at most 60 ps at TT
+buffers                          BUFx16f (LVT) at the root, in the trunk and at
+                                 the leaves, chosen by the tree builder from
+                                 BUFx4, BUFx8, BUFx12 and BUFx16f; BUFx12 in
+                                 the SRAM chains
+leaf clusters                    at most 20 sinks within 30 um
+wire layers                      M4 to M7, with the tree builder's double
+                                 spacing on the root nets
+clock gates                      placed by the global placer beside the
+                                 registers that they gate; gated and free
+                                 branches are given the same number of buffer
+                                 levels (``-balance_levels``)
+================================ ============================================
+
+The SRAM clock pins sit at the far ends of the macros, 50 to 150 um from the
+nearest tree buffer and away from any register, so the tree builder cannot
+serve them as sinks. They are taken off before the tree is built and each
+gets a chain of BUFx12, one every 30 um, from the tree net whose arrival
+brings the pin to its target (``flow/scripts/post_cts.tcl``). An SRAM clocked
+late costs hold on the write-data pins, which come from one shared register
+in the center, and setup on the read path into the center, so the SRAMs lead
+slightly. A lead of 10 ps gives back more hold than the 5% derate takes from
+the chains, which share only the root with the registers.
+
 In mode ``shift`` both clocks run at 10 ns with ``scan_en`` and ``test_mode``
 held at 1. The flow's own repair constraints leave both free, because OpenSTA
 passes no edge through an ICG whose test enable is held at 1, and shift paths
@@ -206,6 +248,12 @@ H/2                                             91.8 um
 The core box is rounded up to the row height and the placement grid, so the
 L is 1.9% above the target and the start utilization is 45.2%.
 
+Two RTL changes followed the freeze, each with its reason from the routed run
+R07: eight copies of the element select in each lane (DR8) and one set of
+request registers kept in each bank (DR19). The netlist then has 55,010 cells
+and 7,655.8 um2 after scan replacement, 0.2% above ``A_STD``, and the outline
+stays as frozen.
+
 The regions follow the data flow (x from the west edge, y from the south
 edge, first estimate):
 
@@ -238,9 +286,19 @@ Power grid
 
 M1 and M2 rails, M5 and M6 straps, a macro grid on M5 over each SRAM's M4
 pins, and an M8/M9 mesh whose M9 straps are the block's pins. Signals route up
-to M7, and M7 carries no power straps, so M6 and M8 are joined through
-stacked vias with M7 landing pads. The static drop must stay within 3% of the
-supply on each rail, with each SRAM taken as 4 mW at full read rate.
+to M7, and M7 carries no power straps, so M5 and M8 are joined through
+stacked vias (V5 to V7) with M6 and M7 landing pads at each crossing. Each
+stack is held to eight rows of cuts, so that its M6 pad (600 nm) stays within
+M6's 640 nm maximum width and the M7 pad encloses every V7 cut. To keep the
+number of cuts, M8 runs at 5.4 um, half the M9 pitch, and each M6 strap lies
+in a gap between two M8 straps, since no stack is made where an M6 strap runs
+under an M8 strap. The static drop must stay within 3% of the supply on each
+rail, with each SRAM taken as 4 mW at full read rate.
+
+The platform gives M8 and M9 no resistance. The grid script sets them to
+8.4e-3 and 8.9e-3 kOhm/um, the minimum-width entries of the Metal 8 and
+Metal 9 RESOVER tables of the platform's Extraction Rules for OpenRCX, so
+that the flow's own drop analysis runs. Sign-off sets its own values.
 
 Scan
 ----
@@ -250,3 +308,12 @@ chain crosses a clock and no lockup latch is needed. Flip-flops are swapped to
 SDFH cells by script after the floorplan, so the chains invert, and stitched
 by location after global placement. No chain ends on a synchronizer's first
 stage. In ``test_mode`` the SRAMs are disabled. Shift runs at 100 MHz.
+
+``scan_en`` reaches all 6,788 scan flip-flops and the clock gates' test
+enables. It is built as a buffer tree of its own right after stitching
+(``flow/scripts/scan_enable_tree.tcl``): the loads are split by location into
+groups of 16 to 32, each group is driven by a BUFx12 at the member nearest its
+centre, and the group buffers are joined the same way, at most six a buffer,
+up to the port buffer. That gives four levels and about 340 buffers, and
+keeps every load within a few tens of microns of its driver, so the slew
+stays inside the libraries' 320 ps limit at FF.

@@ -19,7 +19,7 @@ Stage times (wall clock)::
 
 Detailed routing converged to 4 violations (two places, each listed twice) by
 the 8th pass and kept them to
-the 64th: metal spacing against an SRAM's obstruction at x = 165.9 um, on
+the 64th: metal spacing against the notch's obstruction at x = 165.9 um, on
 nets ``_005146_`` (M2) and ``_004948_`` (M4). Antenna checks after routing
 found no violation.
 
@@ -82,7 +82,7 @@ slack        open    setup -13.8 ps at SS (38 of 14,690 endpoints, TNS
                      -162.5 ps), lane 1 ``element_high_q`` to ``product_q``;
                      hold -3.0 ps at FF (6 SRAM write-data endpoints, func and
                      shift); every other mode and corner met
-routing      open    2 spacing violations against an SRAM obstruction (M2, M4)
+routing      open    2 spacing violations against the notch obstruction (M2, M4)
 electrical   fail    slew over 320 ps on 52 (SS), 54 (TT), 141 (FF) pins, worst
                      350 ps, 127 of the FF ones on scan-enable pins
 clocks       fail    ``core_clk`` port registers 44.7 ps from the mean at SS
@@ -105,6 +105,12 @@ mutants      pass    29 of 30 and 19 of 20, survivors 22 and 93 as before
 The run took 31 minutes, most of it in drc (1,837 s). Its figures are in
 ``runs/signoff.csv``. The flow's own IR report (7.55%) is vectorless at SS
 with all of the flow's default activity, and is not the sign-off figure.
+Both analyses feed the grid at the same M9 pin shapes. The flow's report takes
+198 mW at SS (0.63 V) with no activity file (a rerun of that analysis on this
+database gave 195 mW, 168 mW of it in the standard cells), while sign-off takes 84.2 mW at TT (0.70 V) on the workload,
+of which 60.9 mW is in the SRAMs. The rail current of the standard cells is
+about eight times lower there, and with the higher supply the worst drop
+falls from 47.5 mV to 4.0 mV.
 
 Own checks on the same build:
 

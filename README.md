@@ -37,7 +37,7 @@ clock spread (`check-clocks`).
 | Slew at SS, TT and FF | Liberty limit 320 ps | 52 (SS) to 141 (FF) pins over, worst 350 ps, mostly scan-enable pins | R07 sign-off, 88efccf |
 | Port-register clock arrival (`core_clk`) | within 41.7 ps of the mean (sign-off); spread at most 60 ps (plan) | 44.7 ps from the mean, spread 67.0 ps at SS (58.9 ps at FF); `hclk` 21.9 ps | R07 sign-off and `make check-clocks` |
 | Clock-pin slew at TT | at most 60 ps | 22.7 ps | R07 sign-off |
-| Routing | no overflow, no violation | no overflow (15.95% used); 2 spacing violations left by the detailed router against an SRAM obstruction | R07 sign-off |
+| Routing | no overflow, no violation | no overflow (15.95% used); 2 spacing violations left by the detailed router against the notch's obstruction | R07 sign-off |
 | DRC (kit deck) | no class beyond a stock block's | 414 M6.W.2 and 137 V7.M7.EN.1 markers at the power grid's M5-to-M8 via stacks | R07 sign-off |
 | Static IR drop | at most 3% per rail | 0.57% VDD, 0.73% VSS (84.2 mW at TT on the workload) | R07 sign-off |
 | Scan shift, four-state reset run | every chain shifts; no control output unknown after reset | 8 of 8 chains (6,788 flops); final netlist passes | `make check-scan`, `make check-xcheck-final`, R07 |
