@@ -84,22 +84,106 @@ $(eval $(call stage,eco,route,$(ECO_INPUTS),run RUN_SCRIPT=$(CURDIR)/flow/script
 
 # HAND-OFF VIEWS
 # Each timing view is written in a session with its corner alone loaded, since
-# with both loaded the fast view takes the slow clock-to-output.
+# with both loaded the fast view takes the slow clock-to-output. The LEF is the
+# flow's abstract with its obstructions cut to the L. Each mode's SDC is written
+# resolved at each corner and read back against the project SDC as it is written.
 HANDOFF := $(abspath build/handoff)
+HANDOFF_WORK = $(CHECKS)/handoff
+STA_RUN = sta -no_init -no_splash -exit
+# Liberty files of a corner (slow or fast), as the flow reads them
+corner_libs = $$($(ORFS) print-$${corner^^}_LIB_FILES | sed -n 's/^[A-Z]*_LIB_FILES: //p')
 
 .PHONY: handoff
 handoff: final
-	@mkdir -p $(HANDOFF)
+	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	for corner in slow fast; do \
 	  $(ORFS) do-generate_abstract CORNERS=$$corner; \
 	  cp $(RESULTS)/barometer_uge_$$corner.lib $(HANDOFF)/barometer_uge_$$corner.lib; \
 	done
-	cp $(RESULTS)/barometer_uge.lef $(HANDOFF)/barometer_uge.lef
+	python3 scripts/handoff_lef.py $(RESULTS)/barometer_uge.lef $(RESULTS)/6_final.def $(HANDOFF)/barometer_uge.lef
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/barometer_uge.gds
 	cp $(RESULTS)/6_final.v $(HANDOFF)/barometer_uge.v
 	cp $(RESULTS)/6_final.spef $(HANDOFF)/barometer_uge.spef
 	cp flow/constraints/barometer_uge.sdc $(HANDOFF)/barometer_uge.sdc
+	@$(MAKE) --no-print-directory handoff-sdc
 	@ls -l $(HANDOFF)
+
+.PHONY: handoff-sdc
+handoff-sdc:
+	@mkdir -p $(HANDOFF_WORK)
+	@status=0; for corner in slow fast; do libs="$(corner_libs)"; for mode in func shift; do \
+	  NETLIST=$(HANDOFF)/barometer_uge.v SPEF=$(HANDOFF)/barometer_uge.spef LIBERTY="$$libs" \
+	  MODE=$$mode CORNER=$$corner OUT=$(HANDOFF)/barometer_uge_$${mode}_$$corner.sdc \
+	  WORK=$(HANDOFF_WORK) THREADS=$(NUM_CORES) $(STA_RUN) scripts/write_mode_sdc.tcl \
+	    >$(HANDOFF_WORK)/sdc_$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL)|^write_mode_sdc:" $(HANDOFF_WORK)/sdc_$${mode}_$$corner.log || status=1; \
+	done; done; exit $$status
+
+# HAND-OFF CHECKS
+# The LEF must leave the notch free with every pin on the edge of its group, and
+# each timing view must give the netlist's port times at its corner under the
+# resolved functional SDC, within 5 ps.
+.PHONY: check-handoff
+check-handoff: check-handoff-bad
+	@mkdir -p $(HANDOFF_WORK)
+	@status=0; \
+	python3 scripts/check_lef_notch.py $(HANDOFF)/barometer_uge.lef $(RESULTS)/6_final.def \
+	  | tee $(HANDOFF_WORK)/lef_notch.log || status=1; \
+	for corner in slow fast; do libs="$(corner_libs)"; \
+	  NETLIST=$(HANDOFF)/barometer_uge.v SPEF=$(HANDOFF)/barometer_uge.spef LIBERTY="$$libs" \
+	  MODEL=$(HANDOFF)/barometer_uge_$$corner.lib SDC=$(HANDOFF)/barometer_uge_func_$$corner.sdc \
+	  CORNER=$$corner OUT=$(HANDOFF_WORK)/liberty_readback_$$corner.txt WORK=$(HANDOFF_WORK) \
+	  THREADS=$(NUM_CORES) $(STA_RUN) scripts/check_liberty_readback.tcl \
+	    >$(HANDOFF_WORK)/liberty_readback_$$corner.log 2>&1 || status=1; \
+	  cat $(HANDOFF_WORK)/liberty_readback_$$corner.txt || status=1; \
+	done; exit $$status
+
+# Each hand-off check must fail on a bad input: the flow's own abstract, the LEF
+# with a mask pin pushed into the notch or hsel moved to the west edge, the
+# write_sdc output with its reference pins dropped, the resolved SDC without the
+# mask outputs' delays, and the slow view without the arcs of fb_tvalid.
+.PHONY: check-handoff-bad
+check-handoff-bad: handoff
+	@mkdir -p $(BAD)
+	@status=0; python3 scripts/check_lef_notch.py $(RESULTS)/barometer_uge.lef $(RESULTS)/6_final.def \
+	  >$(BAD)/lef_abstract.log || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q "^FAIL  notch stand-in" $(BAD)/lef_abstract.log; then \
+	  cat $(BAD)/lef_abstract.log; echo "check_lef_notch.py exited $$status on the flow's abstract"; exit 1; \
+	fi; \
+	grep "^FAIL" $(BAD)/lef_abstract.log
+	@for case in notch side; do \
+	  python3 tests/cases/lef_notch_bad.py $(HANDOFF)/barometer_uge.lef $(BAD)/lef_$$case.lef $$case; \
+	  status=0; python3 scripts/check_lef_notch.py $(BAD)/lef_$$case.lef $(RESULTS)/6_final.def \
+	    >$(BAD)/lef_$$case.log || status=$$?; \
+	  if [ $$status -ne 1 ] || ! grep -q "^FAIL  pin sides" $(BAD)/lef_$$case.log; then \
+	    cat $(BAD)/lef_$$case.log; echo "check_lef_notch.py exited $$status on lef_$$case.lef"; exit 1; \
+	  fi; \
+	  grep "^FAIL" $(BAD)/lef_$$case.log; \
+	done
+	@corner=slow; libs="$(corner_libs)"; \
+	for case in no_reference no_mask_outputs; do \
+	  source=$(HANDOFF)/barometer_uge_func_slow.sdc; \
+	  if [ $$case = no_reference ]; then source=$(HANDOFF_WORK)/write_sdc_func_slow.sdc; fi; \
+	  tclsh tests/cases/handoff_sdc_bad.tcl $$source $(BAD)/sdc_$$case.sdc $$case; \
+	  status=0; NETLIST=$(HANDOFF)/barometer_uge.v SPEF=$(HANDOFF)/barometer_uge.spef LIBERTY="$$libs" \
+	  MODE=func CORNER=slow OUT=$(BAD)/sdc_$$case/barometer_uge_func_slow.sdc WORK=$(BAD)/sdc_$$case \
+	  COMPARE_SDC=$(BAD)/sdc_$$case.sdc THREADS=$(NUM_CORES) $(STA_RUN) scripts/write_mode_sdc.tcl \
+	    >$(BAD)/sdc_$$case.log 2>&1 || status=$$?; \
+	  if [ $$status -ne 1 ] || ! grep -q "^FAIL  endpoint slacks" $(BAD)/sdc_$$case.log; then \
+	    grep -v "^Warning" $(BAD)/sdc_$$case.log; echo "write_mode_sdc.tcl exited $$status on sdc_$$case.sdc"; exit 1; \
+	  fi; \
+	  grep "^FAIL" $(BAD)/sdc_$$case.log; \
+	done
+	@corner=slow; libs="$(corner_libs)"; \
+	python3 tests/cases/handoff_liberty_bad.py $(HANDOFF)/barometer_uge_slow.lib $(BAD)/liberty_no_fb_tvalid.lib; \
+	status=0; NETLIST=$(HANDOFF)/barometer_uge.v SPEF=$(HANDOFF)/barometer_uge.spef LIBERTY="$$libs" \
+	MODEL=$(BAD)/liberty_no_fb_tvalid.lib SDC=$(HANDOFF)/barometer_uge_func_slow.sdc CORNER=slow \
+	OUT=$(BAD)/liberty_no_fb_tvalid.txt WORK=$(BAD)/liberty THREADS=$(NUM_CORES) \
+	$(STA_RUN) scripts/check_liberty_readback.tcl >$(BAD)/liberty_no_fb_tvalid.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q "^fb_ in .*times in one view only" $(BAD)/liberty_no_fb_tvalid.txt; then \
+	  grep -v "^Warning" $(BAD)/liberty_no_fb_tvalid.log; echo "check_liberty_readback.tcl exited $$status"; exit 1; \
+	fi; \
+	grep "^In one view only" $(BAD)/liberty_no_fb_tvalid.txt
 
 .PHONY: elapsed
 elapsed:
@@ -217,6 +301,32 @@ check-own-bad: global-place
 	fi; \
 	grep "^FAIL" $(BAD)/check_xbar_usage.log; \
 	grep -q "^FAIL  M4" $(BAD)/check_xbar_usage.log
+
+# UNIT PICTURES
+# Placed cells coloured by unit, with the SRAMs, the notch and the clock tree, for
+# the run records. Each target also feeds the drawing a copy of the cell list with
+# the pass sequencer removed, which must be refused.
+PICTURES := runs/img
+
+define picture
+.PHONY: picture-$(1)
+picture-$(1): $(1)
+	@mkdir -p $(CHECKS) $(BAD) $(PICTURES)
+	ODB=$(RESULTS)/$(2).odb OUT=$(CHECKS)/$(2)_units.txt $(CHECK_RUN) scripts/plot_units.tcl \
+	  >$(CHECKS)/$(2)_units.log
+	python3 scripts/plot_units.py $(CHECKS)/$(2)_units.txt $(PICTURES)/$(1)_units.png \
+	  --small $(PICTURES)/$(1)_units_small.png --title "$(FLOW_VARIANT)/$(2).odb"
+	@grep -v "^cell u_pass_seq " $(CHECKS)/$(2)_units.txt >$(BAD)/$(2)_units_no_pass_seq.txt
+	@if python3 scripts/plot_units.py $(BAD)/$(2)_units_no_pass_seq.txt $(BAD)/$(1)_units.png \
+	  >$(BAD)/plot_units_$(1).log 2>&1; then \
+	  echo "plot_units.py drew a picture without the pass sequencer"; exit 1; \
+	fi; \
+	grep -q "no instances in u_pass_seq" $(BAD)/plot_units_$(1).log; \
+	echo "plot_units.py refuses a cell list without the pass sequencer"
+endef
+
+$(eval $(call picture,place,3_place))
+$(eval $(call picture,final,6_final))
 
 # CI
 # CI stops after global placement: the hooks fail that stage on an
