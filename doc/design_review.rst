@@ -4,7 +4,7 @@ Barometer-UGE design review
 The plan was reviewed by reading, against the requirements, before the RTL
 was written. The reviewers worked concrete cases through the plan and
 reported only faults that they could show. A second reading added DR16 to
-DR18. This table keeps each finding, the fix now in the design, and the test
+DR18, and the sign-off run of the routed R07 design added DR19 to DR22. This table keeps each finding, the fix now in the design, and the test
 or run that covers it. Bench runs are named by their plusargs (for example
 ``test=resets``), and the checks inside a run print ``CHECK`` lines that carry
 the finding's ID.
@@ -34,7 +34,10 @@ DR7   serious  Sine entries 125 to 127 round to 1024, and     Table entries are 
                psi41 codes near 127 wrap to -128.             saturate to +/-127 after the last rounding.    psi and phi code; bench ``test=codes``
                                                                                                              (case extremes).
 DR8   serious  The element select and eight 8x8 multiplies   The SRAM outputs go straight to the operand    placed timing at SS (runs/), depth script.
-               in one stage are the longest lane logic.       register, and the multiply has two stages.
+               in one stage are the longest lane logic.       register, and the multiply has two stages.     Routed run R07 missed setup by 13.8 ps on
+                                                              Each lane keeps eight copies of the element    this path; sign-off slack of run R10.
+                                                              select, one per operand byte, kept through
+                                                              synthesis.
 DR9   minor    Passes run back to back, so a normalizer       A result register in each lane, loaded on the  bench ``test=codes`` (case distinct: 60 of the
                working between passes has no time.            last accumulate.                               120 bits set, read back from ORTH0 to ORTH3).
 DR10  minor    Depth counted in cycles per product reads one  Depth is counted in register stages, and both  depth script on the netlist, seen to fail on
@@ -61,4 +64,21 @@ DR17  serious  A settings write behind a start holds the bus  The core acknowled
 DR18  serious  After ``core_rst_n`` alone, the rest of a cut  ``fb_tuser[12]`` marks a report's first beat.  bench ``test=resets``: core reset in the middle
                report is taken as a new report.               Beats without it outside a report are          of a report with the MAC holding its next
                                                               dropped and counted.                           beat, then a fresh report.
+DR19  minor    Flat synthesis merges the eight banks' equal   ``keep`` on each bank's request registers.     depth script on the netlist; synthesized
+               address registers into one set, far from most                                                 netlist of R10 (64 address flip-flops).
+               macros, and the depth script then measures a
+               structure that the plan does not have.
+DR20  serious  The SRAM clock pins, hung on copies of leaf    Each SRAM clock pin gets a buffer chain from   make check-clocks and sign-off clocks and
+               buffers placed halfway to the pins, arrive 40  the tree net that brings it 10 ps ahead of     slack of R10; tree trials R08.
+               to 70 ps after the register mean (R07), so     the register mean, and the tree is built to
+               write-data hold fails at FF and the long       the plan's skew targets.
+               wires slow the registers beside them.
+DR21  minor    The repair step builds ``scan_en`` into a      ``scan_en`` is built as a tree of its own      sign-off electrical of R10.
+               chain of large buffers along the south edge,   after scan stitching, at most 32 loads a
+               and 127 scan-enable pins see over 320 ps at    buffer, before repair.
+               FF (R07).
+DR22  serious  The power grid's M5-to-M8 via stacks leave     The grid's connections keep every pad within   sign-off drc and ir of R10.
+               M6 and M7 pads as tall as the 1.6 um M8        its layer's width rules.
+               straps, which break M6's maximum width and
+               the V7 enclosure rule (R07).
 ===== ======== ============================================== ============================================== ============================================

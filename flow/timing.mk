@@ -43,10 +43,25 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # CLOCK TREE
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# The plan's clock tree targets. With one buffer size, 50 um leaf clusters and gated
+# branches free to differ in depth, the port registers spread 51 ps after the tree of
+# R07 and 67 ps at sign-off. Leaves of at most 20 sinks within 30 um and balanced levels
+# brought that to 32 ps on the same placement (run R08).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_size 20 -sink_clustering_max_diameter 30
 
 # REPAIR
 # The hooks repair after the tree, once the port delays follow it.
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired to 15 ps at both corners. R07 lost up to 13 ps of hold between global
+# route and sign-off's extracted timing on the SRAM inputs, and under 10 ps elsewhere.
+export HOLD_SLACK_MARGIN = 15
+# Setup is repaired to 10 ps before routing. R07 lost 7 ps between global route and
+# sign-off's extracted timing.
+export SETUP_SLACK_MARGIN = 10
+# Slew and capacitance are repaired with margins, because placement estimates ran
+# 5 to 10% under the extracted slews of R07.
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 10
 export SKIP_REPORT_METRICS = 1

@@ -8,6 +8,7 @@ set scale [$block getDbUnitsPerMicron]
 # nothing and the chains are stitched here, on the full global placement.
 set scan_stitch $::env(FLOW_DIR)/scripts/scan_stitch.tcl
 source $scan_stitch
+source $::env(FLOW_DIR)/scripts/scan_enable_tree.tcl
 
 set failures {}
 
