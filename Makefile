@@ -77,9 +77,12 @@ $(eval $(call stage,route,global-route,$(LAYOUT_INPUTS),do-5_2_route do-5_3_fill
 $(eval $(call stage,final,route,$(ECO_INPUTS),PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/scripts/final_report_pre.tcl do-5_route do-5_route.sdc do-finish do-gds,6_final.gds))
 
 # Timing ECO on the routed database, off the path to final: it repairs with
-# extracted parasitics and routes the changed nets again, into 5_4_eco.odb. Its
-# detailed route still lays every net again rather than the changed ones (run
-# R07), so final does not take it yet.
+# extracted parasitics, clears the guides of every net that keeps its wires and
+# routes the changed nets again, into 5_4_eco.odb. It fails rather than write
+# the database when the router's violations rise or a corner's slack worsens.
+# Its one full test on R07's routed database was stopped in the third pass of
+# the detailed route (184 violations at 90%, after DRT-1231 on an untouched
+# net), so final does not take it yet.
 $(eval $(call stage,eco,route,$(ECO_INPUTS),run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco,5_4_eco.odb))
 
 # HAND-OFF VIEWS

@@ -110,6 +110,25 @@ Each SRAM is taken as 4 mW at full read rate for the IR analysis. The
 static drop inside the block counts toward the chip's budget of 3% per rail,
 so the top's own share is what the block leaves of it.
 
+Scan and test
+-------------
+
+The block has eight scan chains, ``scan_in[k]`` to ``scan_out[k]``. Chains 0
+to 6 are clocked by ``core_clk`` and chain 7 by ``hclk``, so the tester shifts
+both clocks at 10 ns with ``scan_en`` and ``test_mode`` high, and no chain
+needs a lockup latch at the top. ``scan_out`` is defined only in shift mode.
+``test_mode`` disables the SRAMs, whose read data is then unknown, so pattern
+generation must take the SRAM outputs as unknown sources in capture. The
+interface note gives the chain order and lengths.
+
+Model estimates
+---------------
+
+The SRAM has a typical timing and power view only. The constraints derate its
+delays by 10% each way at SS and FF, and every figure that passes through an
+SRAM (its clock-to-output, setup and hold at its pins, and its 4 mW of read
+power) is an estimate, not a corner figure.
+
 Software
 --------
 

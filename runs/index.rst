@@ -4,9 +4,10 @@ Runs
 One line per run that decided something. Timing is setup at SS (0.63 V,
 100 C) with the 5% derates. Up to R05 it was read with
 ``scripts/report_timing.tcl`` on the named database with placement
-parasitics (ideal clocks before R05), R06 gives the global-route stage's own
-repair figures, and R07 the sign-off run on the extracted final layout, whose
-hold figure is the worst of SS and FF. DRC is the detailed router's count of
+parasitics (ideal clocks before R05), R06 and R09 give the global-route stage's own
+repair figures, R08 the clock tree step's repair on R07's placement (tree B),
+and R07 the sign-off run on the extracted final layout, whose hold figure is
+the worst of SS and FF. DRC is the detailed router's count of
 violation places.
 
 ===== ======== ============ ========= ========== ==== ======== ===== =========== ======= ===================================
@@ -20,9 +21,12 @@ R04r  703b7f8  place repair -4.2      -16.0      n/a  n/a      n/a   8,004      
 R05   65da0f0  clock tree   -17.3     -90.1      12.4 n/a      n/a   8,418       65,906  r05_clock_tree.rst
 R06   17a638d  global route -6.6      -6.6       10.0 0        n/a   n/a         n/a     r06_global_route.rst
 R07   88efccf  GDS, signoff -13.8     -162.5     -3.0 0        2     8,471       66,394  r07_clean_build.rst
+R08   3ca809e* clock tree   +0.1      0.0        10.0 n/a      n/a   n/a         n/a     r08_clock_tree_trials.rst
+R09   3ca809e* global route +0.07     0.0        15.3 0        n/a   8,680       68,966  r09_global_route_closure.rst
 ===== ======== ============ ========= ========== ==== ======== ===== =========== ======= ===================================
 
-Area is the standard-cell area with taps (macros excluded), and for R01 the
+R08 and R09 (marked *) ran on the flow changes before they were committed in
+3ca809e, R09 without the last three that its record names. Area is the standard-cell area with taps (macros excluded), and for R01 the
 synthesized standard-cell area. Cells are the placed instances without the
 macros, and for R01 the synthesized cells. R04r is the R04 database after the
 flow's post-placement setup repair.
