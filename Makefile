@@ -86,10 +86,12 @@ $(eval $(call stage,final,route,$(ECO_INPUTS),PRE_FINAL_REPORT_TCL=$(CURDIR)/flo
 $(eval $(call stage,eco,route,$(ECO_INPUTS),run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco,5_4_eco.odb))
 
 # HAND-OFF VIEWS
-# Each timing view is written in a session with its corner alone loaded, since
-# with both loaded the fast view takes the slow clock-to-output. The LEF is the
-# flow's abstract with its obstructions cut to the L. Each mode's SDC is written
+# The LEF is the flow's abstract with its obstructions cut to the L. Its step also
+# writes a Liberty view, which is not handed off. Each mode's SDC is written
 # resolved at each corner and read back against the project SDC as it is written.
+# The timing views are written from the resolved functional SDC, one corner a
+# session, since with both corners loaded the fast view takes the slow
+# clock-to-output.
 HANDOFF := $(abspath build/handoff)
 HANDOFF_WORK = $(CHECKS)/handoff
 STA_RUN = sta -no_init -no_splash -exit
@@ -99,17 +101,24 @@ corner_libs = $$($(ORFS) print-$${corner^^}_LIB_FILES | sed -n 's/^[A-Z]*_LIB_FI
 .PHONY: handoff
 handoff: final
 	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
-	for corner in slow fast; do \
-	  $(ORFS) do-generate_abstract CORNERS=$$corner; \
-	  cp $(RESULTS)/barometer_uge_$$corner.lib $(HANDOFF)/barometer_uge_$$corner.lib; \
-	done
+	$(ORFS) do-generate_abstract CORNERS=slow
 	python3 scripts/handoff_lef.py $(RESULTS)/barometer_uge.lef $(RESULTS)/6_final.def $(HANDOFF)/barometer_uge.lef
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/barometer_uge.gds
 	cp $(RESULTS)/6_final.v $(HANDOFF)/barometer_uge.v
 	cp $(RESULTS)/6_final.spef $(HANDOFF)/barometer_uge.spef
 	cp flow/constraints/barometer_uge.sdc $(HANDOFF)/barometer_uge.sdc
 	@$(MAKE) --no-print-directory handoff-sdc
+	@$(MAKE) --no-print-directory handoff-views
 	@ls -l $(HANDOFF)
+
+.PHONY: handoff-views
+handoff-views:
+	@mkdir -p $(HANDOFF)
+	for corner in slow fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_timing_views.tcl \
+	    RUN_LOG_NAME_STEM=write_timing_views_$$corner CORNERS=$$corner \
+	    VIEW_SDC=$(HANDOFF)/barometer_uge_func_$$corner.sdc VIEW_DIR=$(HANDOFF); \
+	done
 
 .PHONY: handoff-sdc
 handoff-sdc:
@@ -124,8 +133,8 @@ handoff-sdc:
 
 # HAND-OFF CHECKS
 # The LEF must leave the notch free with every pin on the edge of its group, and
-# each timing view must give the netlist's port times at its corner under the
-# resolved functional SDC, within 5 ps.
+# the late and early timing views of each corner must give the netlist's port
+# times under the resolved functional SDC, within 5 ps.
 .PHONY: check-handoff
 check-handoff: check-handoff-bad
 	@mkdir -p $(HANDOFF_WORK)
@@ -134,8 +143,9 @@ check-handoff: check-handoff-bad
 	  | tee $(HANDOFF_WORK)/lef_notch.log || status=1; \
 	for corner in slow fast; do libs="$(corner_libs)"; \
 	  NETLIST=$(HANDOFF)/barometer_uge.v SPEF=$(HANDOFF)/barometer_uge.spef LIBERTY="$$libs" \
-	  MODEL=$(HANDOFF)/barometer_uge_$$corner.lib SDC=$(HANDOFF)/barometer_uge_func_$$corner.sdc \
-	  CORNER=$$corner OUT=$(HANDOFF_WORK)/liberty_readback_$$corner.txt WORK=$(HANDOFF_WORK) \
+	  MODEL=$(HANDOFF)/barometer_uge_$$corner.lib MODEL_EARLY=$(HANDOFF)/barometer_uge_$${corner}_early.lib \
+	  SDC=$(HANDOFF)/barometer_uge_func_$$corner.sdc CORNER=$$corner \
+	  OUT=$(HANDOFF_WORK)/liberty_readback_$$corner.txt WORK=$(HANDOFF_WORK) \
 	  THREADS=$(NUM_CORES) $(STA_RUN) scripts/check_liberty_readback.tcl \
 	    >$(HANDOFF_WORK)/liberty_readback_$$corner.log 2>&1 || status=1; \
 	  cat $(HANDOFF_WORK)/liberty_readback_$$corner.txt || status=1; \
@@ -144,7 +154,7 @@ check-handoff: check-handoff-bad
 # Each hand-off check must fail on a bad input: the flow's own abstract, the LEF
 # with a mask pin pushed into the notch or hsel moved to the west edge, the
 # write_sdc output with its reference pins dropped, the resolved SDC without the
-# mask outputs' delays, and the slow view without the arcs of fb_tvalid.
+# mask outputs' delays, and the slow views without the arcs of fb_tvalid.
 .PHONY: check-handoff-bad
 check-handoff-bad: handoff
 	@mkdir -p $(BAD)
@@ -178,9 +188,12 @@ check-handoff-bad: handoff
 	  grep "^FAIL" $(BAD)/sdc_$$case.log; \
 	done
 	@corner=slow; libs="$(corner_libs)"; \
-	python3 tests/cases/handoff_liberty_bad.py $(HANDOFF)/barometer_uge_slow.lib $(BAD)/liberty_no_fb_tvalid.lib; \
+	for view in slow slow_early; do \
+	  python3 tests/cases/handoff_liberty_bad.py $(HANDOFF)/barometer_uge_$$view.lib $(BAD)/liberty_no_fb_tvalid_$$view.lib; \
+	done; \
 	status=0; NETLIST=$(HANDOFF)/barometer_uge.v SPEF=$(HANDOFF)/barometer_uge.spef LIBERTY="$$libs" \
-	MODEL=$(BAD)/liberty_no_fb_tvalid.lib SDC=$(HANDOFF)/barometer_uge_func_slow.sdc CORNER=slow \
+	MODEL=$(BAD)/liberty_no_fb_tvalid_slow.lib MODEL_EARLY=$(BAD)/liberty_no_fb_tvalid_slow_early.lib \
+	SDC=$(HANDOFF)/barometer_uge_func_slow.sdc CORNER=slow \
 	OUT=$(BAD)/liberty_no_fb_tvalid.txt WORK=$(BAD)/liberty THREADS=$(NUM_CORES) \
 	$(STA_RUN) scripts/check_liberty_readback.tcl >$(BAD)/liberty_no_fb_tvalid.log 2>&1 || status=$$?; \
 	if [ $$status -ne 1 ] || ! grep -q "^fb_ in .*times in one view only" $(BAD)/liberty_no_fb_tvalid.txt; then \

@@ -1,6 +1,7 @@
-# Usage: NETLIST=... SPEF=... LIBERTY="..." MODEL=barometer_uge_slow.lib SDC=barometer_uge_func_slow.sdc \
-#   CORNER=slow OUT=... sta -no_init -no_splash -exit scripts/check_liberty_readback.tcl
-# SDC is the resolved file of scripts/write_mode_sdc.tcl for the same corner.
+# Usage: NETLIST=... SPEF=... LIBERTY="..." MODEL=barometer_uge_slow.lib MODEL_EARLY=barometer_uge_slow_early.lib \
+#   SDC=barometer_uge_func_slow.sdc CORNER=slow OUT=... sta -no_init -no_splash -exit scripts/check_liberty_readback.tcl
+# MODEL and MODEL_EARLY are the late and early views of scripts/write_timing_views.tcl, and SDC
+# is the resolved file of scripts/write_mode_sdc.tcl, all for the same corner.
 # Optional: WORK (default beside OUT), TOLERANCE (ps, default 5), THREADS (default 2).
 
 proc stop {text} {
@@ -9,12 +10,12 @@ proc stop {text} {
   exit 2
 }
 
-foreach name {NETLIST SPEF LIBERTY MODEL SDC CORNER OUT} {
+foreach name {NETLIST SPEF LIBERTY MODEL MODEL_EARLY SDC CORNER OUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     stop "$name is not set"
   }
 }
-foreach name {NETLIST SPEF MODEL SDC} {
+foreach name {NETLIST SPEF MODEL MODEL_EARLY SDC} {
   if {![file readable $::env($name)]} {
     stop "cannot read $name $::env($name)"
   }
@@ -93,6 +94,47 @@ proc port_times {file} {
 }
 eval $port_proc
 
+# CLOCK PORTS
+# The views follow a top whose clock tree drives the clock ports, so both sides take the
+# SDC without the clock ports' driving cells. The transition that each driving cell gave,
+# which the SDC states ahead of it, then holds. Each data input keeps its driving cell.
+set stream [open $::env(SDC)]
+set lines [split [read $stream] \n]
+close $stream
+set clock_ports {}
+foreach line $lines {
+  if {[regexp {^create_clock .*\[get_ports \{([^\}]*)\}\]$} $line -> name]} {
+    lappend clock_ports $name
+  }
+}
+if {![llength $clock_ports]} {
+  stop "$::env(SDC) defines no clock on a port"
+}
+set kept {}
+set clock_drivers 0
+foreach line $lines {
+  if {[regexp {^set_driving_cell .*\[get_ports \{([^\}]*)\}\]$} $line -> name] && $name in $clock_ports} {
+    incr clock_drivers
+    continue
+  }
+  lappend kept $line
+}
+set given {}
+foreach line $kept {
+  if {[regexp {^set_input_transition .* \[get_ports \{([^\}]*)\}\]$} $line -> name]} {
+    lappend given $name
+  }
+}
+foreach name $clock_ports {
+  if {$name ni $given} {
+    stop "$::env(SDC) gives no input transition for the clock port $name"
+  }
+}
+set netlist_sdc $work/netlist_${corner}.sdc
+set stream [open $netlist_sdc w]
+puts $stream [join $kept \n]
+close $stream
+
 # NETLIST VIEW
 foreach file $::env(LIBERTY) {
   if {[catch {read_liberty $file} message]} {
@@ -105,12 +147,10 @@ if {[catch {read_verilog $::env(NETLIST)} message] || [catch {link_design barome
 if {[catch {read_spef $::env(SPEF)} message]} {
   stop "cannot read $::env(SPEF): $message"
 }
-if {[catch {read_sdc $::env(SDC)} message]} {
-  stop "cannot read $::env(SDC): $message"
+if {[catch {read_sdc $netlist_sdc} message]} {
+  stop "cannot read $netlist_sdc: $message"
 }
-port_times $work/netlist_${corner}_derated.txt
-unset_timing_derate
-port_times $work/netlist_${corner}_underated.txt
+port_times $work/netlist_${corner}.txt
 
 # ONE-INSTANCE TOP
 set buses [dict create]
@@ -137,52 +177,48 @@ puts $stream "endmodule"
 close $stream
 
 # MODEL CONSTRAINTS
-# The model's arcs already hold the BUFx2 driving cell of the block's SDC on every input,
-# clocks included, so a second one at the top would count it twice. The SRAM derates name
-# cells that the top lacks, and current_design names the block.
-set stream [open $::env(SDC)]
-set lines [split [read $stream] \n]
-close $stream
-set kept {}
-set dropped 0
-foreach line $lines {
-  if {[regexp {^(current_design|set_driving_cell)} $line] ||
-      [regexp {^set_timing_derate.*get_lib_cells} $line]} {
+# The same constraints at a top that holds the model, which reads the views underated:
+# their arcs hold the block's derates already. Each data input keeps its driving cell as
+# the top's own driver. The SRAM derates name cells that the top lacks, and current_design
+# names the block.
+set model_lines {}
+set dropped $clock_drivers
+foreach line $kept {
+  if {[regexp {^current_design} $line] || [regexp {^set_timing_derate.*get_lib_cells} $line]} {
     incr dropped
     continue
   }
-  lappend kept $line
+  lappend model_lines $line
 }
+lappend model_lines \
+  "set_timing_derate -early -cell_delay -cell_check 1.0 \[get_lib_cells */barometer_uge\]" \
+  "set_timing_derate -late -cell_delay -cell_check 1.0 \[get_lib_cells */barometer_uge\]"
 set model_sdc $work/model_${corner}.sdc
 set stream [open $model_sdc w]
-puts $stream [join $kept \n]
+puts $stream [join $model_lines \n]
 close $stream
 
 # MODEL VIEW
 set deck $work/model_${corner}.tcl
 set stream [open $deck w]
 puts $stream "sta::set_thread_count $threads"
-foreach file [concat $::env(LIBERTY) [list $::env(MODEL)]] {
+foreach file $::env(LIBERTY) {
   puts $stream [list read_liberty $file]
 }
+puts $stream [list read_liberty -max $::env(MODEL)]
+puts $stream [list read_liberty -min $::env(MODEL_EARLY)]
 puts $stream [list read_verilog $top]
 puts $stream "link_design barometer_uge_top"
 puts $stream [list read_sdc $model_sdc]
 puts $stream $port_proc
-puts $stream [list port_times $work/model_${corner}_derated.txt]
-puts $stream "unset_timing_derate"
-puts $stream [list port_times $work/model_${corner}_underated.txt]
+puts $stream [list port_times $work/model_${corner}.txt]
 close $stream
-foreach view {derated underated} {
-  file delete $work/model_${corner}_$view.txt
-}
+file delete $work/model_${corner}.txt
 if {[catch {exec sta -no_init -no_splash -exit $deck >& $work/model_${corner}.log} message]} {
   puts "check_liberty_readback: the model session ended with: [lindex [split $message \n] 0]"
 }
-foreach view {derated underated} {
-  if {![file exists $work/model_${corner}_$view.txt]} {
-    stop "the model session wrote no port times (see $work/model_${corner}.log)"
-  }
+if {![file exists $work/model_${corner}.txt]} {
+  stop "the model session wrote no port times (see $work/model_${corner}.log)"
 }
 set stream [open $work/model_${corner}.log]
 set errors [lsearch -all -inline -regexp [split [read $stream] \n] {^Error}]
@@ -281,23 +317,19 @@ proc compare {title netlist_file model_file stream} {
 }
 
 set stream [open $out w]
-puts $stream "Liberty read-back of [file tail $::env(MODEL)] at the $corner corner"
-puts $stream "Netlist view: [file tail $::env(NETLIST)], [file tail $::env(SPEF)], [file tail $::env(SDC)]"
-puts $stream "Model view: one instance of the model under the same SDC less $dropped lines (driving cells, SRAM derates, current_design)"
-puts $stream "Differences are model less netlist. Inputs: latest arrival that meets setup, earliest that"
-puts $stream "meets hold. Outputs: latest and earliest arrival. Tolerance $tolerance ps."
+puts $stream "Liberty read-back of [file tail $::env(MODEL)] (max) and [file tail $::env(MODEL_EARLY)] (min) at the $corner corner"
+puts $stream "Netlist view: [file tail $::env(NETLIST)], [file tail $::env(SPEF)], [file tail $::env(SDC)] less the clock ports' driving cells"
+puts $stream "Model view: one instance of the views under the same SDC less $dropped lines (clock drivers, SRAM derates,"
+puts $stream "current_design), with the views underated. Differences are model less netlist. Inputs: latest"
+puts $stream "arrival that meets setup, earliest that meets hold. Outputs: latest and earliest arrival."
+puts $stream "Tolerance $tolerance ps."
 puts $stream ""
-set failed [compare "With the SDC's derates (verdict)" \
-  $work/netlist_${corner}_derated.txt $work/model_${corner}_derated.txt $stream]
-set diagnostic [compare "Without derates (the model's own accuracy)" \
-  $work/netlist_${corner}_underated.txt $work/model_${corner}_underated.txt $stream]
+set failed [compare "With the SDC's derates" $work/netlist_${corner}.txt $work/model_${corner}.txt $stream]
 if {$failed} {
-  puts $stream "FAIL  $failed groups differ by more than $tolerance ps with derates"
+  puts $stream "FAIL  $failed groups differ by more than $tolerance ps"
 } else {
-  puts $stream "PASS  every group within $tolerance ps with derates"
+  puts $stream "PASS  every group within $tolerance ps"
 }
-puts $stream [format "%s  %d groups differ by more than %s ps without derates" \
-  [expr {$diagnostic ? "NOTE" : "PASS"}] $diagnostic $tolerance]
 close $stream
 
 set stream [open $out]
