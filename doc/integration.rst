@@ -11,26 +11,54 @@ Hand-off views
 --------------
 
 ``make handoff`` leaves the hand-off views of the final build under
-``build/handoff/``:
+``build/handoff/``, and ``make check-handoff`` checks them:
 
-========================= ==============================================
-View                      Use
-========================= ==============================================
-``barometer_uge.gds``     layout, cells as instances
-``barometer_uge.lef``     abstract for the top-level floorplan
-``barometer_uge_slow.lib`` timing view at SS, 0.63 V, 100 C
-``barometer_uge_fast.lib`` timing view at FF
-``barometer_uge.v``       final netlist
-``barometer_uge.spef``    extracted parasitics
-``barometer_uge.sdc``     the block's sign-off constraints
-========================= ==============================================
+====================================== ==============================================
+View                                   Use
+====================================== ==============================================
+``barometer_uge.gds``                  layout, cells as instances
+``barometer_uge.lef``                  abstract for the top-level floorplan
+``barometer_uge_slow.lib``             late timing view at SS, 0.63 V, 100 C
+``barometer_uge_slow_early.lib``       early timing view at SS
+``barometer_uge_fast.lib``             late timing view at FF, 0.77 V, 0 C
+``barometer_uge_fast_early.lib``       early timing view at FF
+``barometer_uge.v``                    final netlist
+``barometer_uge.spef``                 extracted parasitics
+``barometer_uge.sdc``                  the block's sign-off constraints (Tcl, mode switch)
+``barometer_uge_MODE_CORNER.sdc``      the same, resolved for one mode and corner
+====================================== ==============================================
 
-Each timing view is written in an OpenROAD session of its own with one
-corner loaded, because with several corners loaded the fast view takes the
-slow clock-to-output and hides hold misses at the top. The views are written
-from the block's constraints, whose ``set_driving_cell`` on every input
-(BUFx2) is counted into each arc from the clock port, so flat timing at the
-top is the reference for hold at the block's ports.
+The LEF is the flow's abstract with its obstructions cut to the L, two
+rectangles a layer, so the notch is free on every layer. It has no OVERLAP
+layer, because the ASAP7 technology LEF does not define one. We check it with
+a stand-in cell that fills the notch on M1 to M9 and the device layers, and
+with the pin sides. On run R07's views no shape of the block touches the
+stand-in, while the flow's own abstract overlaps it on all 20 of its layers,
+and the pins lie 80 on the west edge, 19 on the notch's inner edges and 104 on
+the south edge.
+
+The block's constraints count the port budgets from the propagated clock at a
+reference register, which only a timer that holds the netlist can follow. Each
+resolved SDC carries that register's clock arrival at its corner in every port
+delay, so it reads in any timing tool, and at a top that holds only the timing
+view. Read back in a fresh session against the Tcl constraints, all 30,618
+setup and hold slacks of R07 agreed within 0.001 ps in both modes at both
+corners.
+
+The timing views are written one corner a session from the resolved
+functional constraints, because with both corners loaded the fast view takes
+the slow clock-to-output. The derates of the constraints (5% on cells and
+wires, 10% on the SRAM) are inside the arcs, so a top reads the late view for
+max and the early view for min and derates neither. No input arc holds a
+driver delay: the clock and data inputs are characterized at the transition
+that the constraints' BUFx2 gives, and the top's own driver comes on top. We
+compare each view port by port with the netlist under the same constraints,
+on a top that holds one instance of the view. On R07's data every port group
+agreed within 5 ps except two: ``grp_ready`` (up to 6.1 ps) and ``grp_last``
+(up to 7.1 ps at FF), whose port buffers sit far from their pins, so that the
+wire between them, which a Liberty pin lumps into one capacitance, shows.
+Flat timing at the top, with the netlist, the SPEF and the resolved
+constraints, stays the reference for those two ports.
 
 Outline and pins
 ----------------
