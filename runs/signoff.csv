@@ -1,15 +1,15 @@
 name,figure,value
 barometer_uge,bench_sweep_cycles,17468
-barometer_uge,cell_area_um2,8295.28
+barometer_uge,cell_area_um2,8306.46
 barometer_uge,core_area_um2,53934.3
 barometer_uge,die_area_um2,56015.2
 barometer_uge,excepted_endpoints,2264
 barometer_uge,exceptions,5
-barometer_uge,hold_slack_ns,-0.00304
+barometer_uge,hold_slack_ns,0.005623
 barometer_uge,max_delays_ns,10.833
 barometer_uge,period_ns,0.833
-barometer_uge,power_mw,84.1619
-barometer_uge,setup_slack_ns,-0.013753
-barometer_uge,synth_cells,55025
-barometer_uge,timed_endpoints,29492
-barometer_uge,wire_length_um,496512
+barometer_uge,power_mw,83.769
+barometer_uge,setup_slack_ns,-0.005103
+barometer_uge,synth_cells,55002
+barometer_uge,timed_endpoints,29856
+barometer_uge,wire_length_um,499115
