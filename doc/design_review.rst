@@ -35,7 +35,7 @@ DR7   serious  Sine entries 125 to 127 round to 1024, and     Table entries are 
                                                                                                              (case extremes).
 DR8   serious  The element select and eight 8x8 multiplies   The SRAM outputs go straight to the operand    placed timing at SS (runs/), depth script.
                in one stage are the longest lane logic.       register, and the multiply has two stages.     Routed run R07 missed setup by 13.8 ps on
-                                                              Each lane keeps eight copies of the element    this path; sign-off slack of run R10.
+                                                              Each lane keeps eight copies of the element    this path, R10 by 5.1 ps on one endpoint.
                                                               select, one per operand byte, kept through
                                                               synthesis.
 DR9   minor    Passes run back to back, so a normalizer       A result register in each lane, loaded on the  bench ``test=codes`` (case distinct: 60 of the

@@ -86,21 +86,24 @@ In scan shift mode both clocks run at 10 ns with ``scan_en`` and ``test_mode``
 at 1.
 
 Clock insertion delay from the clock port to the block's sinks, with the
-final extraction of run R07 (``make check-clocks``):
+final extraction of run R10 (``make check-clocks``). The clock ports carry the
+constraints' BUFx2 driving cell, which the timing views leave out:
 
 ============ ======= ============================ ==========================
 Clock        Corner  All sinks (min, mean, max)   Port registers, spread
 ============ ======= ============================ ==========================
-``core_clk`` SS      287.4, 309.8, 381.0 ps       67.0 ps
-``hclk``     SS      191.0, 202.6, 212.9 ps       21.9 ps
-``core_clk`` FF      160.7, 176.4, 241.7 ps       58.9 ps
-``hclk``     FF      109.2, 115.5, 122.9 ps       13.7 ps
+``core_clk`` SS      289.1, 313.9, 350.0 ps       60.3 ps
+``hclk``     SS      196.8, 207.1, 215.1 ps       18.3 ps
+``core_clk`` FF      165.3, 185.4, 224.1 ps       58.2 ps
+``hclk``     FF      110.1, 120.6, 125.4 ps       15.3 ps
 ============ ======= ============================ ==========================
 
-The SRAM clock pins are the latest ``core_clk`` sinks (351.7 to 381.0 ps at
-SS). The port budgets of the block's constraints count from the mean arrival
-at its registers, so the top's clock tree should deliver each clock to the
-block's clock port with the top's own mean register latency less this mean.
+The SRAM clock pins arrive 289.1 to 334.2 ps at SS, about the register mean,
+on buffer chains of their own. The port budgets of the block's constraints
+count from the mean arrival at its registers, so the top's clock tree should
+deliver each clock to the block's clock port with the top's own mean register
+latency less this mean. Each of the three instances, one per radio, takes the
+same latency and the same budgets.
 
 Resets
 ------
@@ -134,9 +137,13 @@ logic, so the block adds no combinational path to the top.
 Power
 -----
 
-Each SRAM is taken as 4 mW at full read rate for the IR analysis. The
-static drop inside the block counts toward the chip's budget of 3% per rail,
-so the top's own share is what the block leaves of it.
+Each SRAM is taken as 4 mW at full read rate for the IR analysis. The block
+draws 83.8 mW at TT on the sign-off workload, 60.8 mW of it in the SRAMs
+(run R10, an estimate, see below), and its static drop is 0.78% (5.5 mV) fed
+at its M9 pins. That drop counts toward the chip's budget of 3% per rail, so
+the top keeps 2.2% for its own grid to the block's M9 straps. The supply pins
+are the M9 straps, a VDD and a VSS strap every 21.6 um, over M8 straps at
+5.4 um.
 
 Scan and test
 -------------

@@ -6,8 +6,8 @@ One line per run that decided something. Timing is setup at SS (0.63 V,
 ``scripts/report_timing.tcl`` on the named database with placement
 parasitics (ideal clocks before R05), R06 and R09 give the global-route stage's own
 repair figures, R08 the clock tree step's repair on R07's placement (tree B),
-and R07 the sign-off run on the extracted final layout, whose hold figure is
-the worst of SS and FF. DRC is the detailed router's count of
+and R07 and R10 the sign-off run on the extracted final layout, whose hold
+figure is the worst of SS and FF. DRC is the detailed router's count of
 violation places.
 
 ===== ======== ============ ========= ========== ==== ======== ===== =========== ======= ===================================
@@ -23,6 +23,7 @@ R06   17a638d  global route -6.6      -6.6       10.0 0        n/a   n/a        
 R07   88efccf  GDS, signoff -13.8     -162.5     -3.0 0        2     8,471       66,394  r07_clean_build.rst
 R08   3ca809e* clock tree   +0.1      0.0        10.0 n/a      n/a   n/a         n/a     r08_clock_tree_trials.rst
 R09   3ca809e* global route +0.07     0.0        15.3 0        n/a   8,680       68,966  r09_global_route_closure.rst
+R10   3ca809e  GDS, signoff -5.1      -5.1       5.6  0        0     8,482       66,235  r10_closure_build.rst
 ===== ======== ============ ========= ========== ==== ======== ===== =========== ======= ===================================
 
 R08 and R09 (marked *) ran on the flow changes before they were committed in

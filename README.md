@@ -7,94 +7,103 @@ of the 16 stations, and sends groups of up to four mutually orthogonal
 stations to the transmit beamformer as 16-bit masks. It is hardened flat in
 ASAP7 at 1.2 GHz with eight 256x128 SRAMs in an L-shaped outline.
 
-![Final layout](runs/img/final.png)
+<img src="runs/img/final_small.png" width="440" alt="Routed layout of run R10"> <img src="runs/img/place_units_small.png" width="440" alt="Placement of run R10 by unit">
 
-The routed block of run R07 (the flow's own final picture of that run): the
-eight SRAMs in facing pairs in the upper and east arms, the logic in the
-lower part and the center, and the notch of the transmit beamformer empty at
-the upper right.
+Left, the routed block of run R10 (the flow's own final picture); right, its
+placement coloured by unit (`make picture-place`): the eight SRAMs in facing
+pairs in the upper and east arms, the lanes, crossbar and operand register,
+decompressor and bank writer in the lower part and the center, and the notch
+of the transmit beamformer empty at the upper right.
 
 ## Status
 
-The block is not signed off. The whole `signoff run` of R07, on the routed
-database of a clean build (started from an empty flow folder at commit
-4cbe463 and finished at 88efccf), gave
-SIGNOFF FAIL: 23 checks passed (among them bench, gatesim, coverage,
-mutants, equivalence with the synthesized netlist and the RTL, crossings,
-placement, grid, LVS, power and IR drop), and five did not: slack and
-routing (open), and drc, clocks and electrical (failed). Every miss is
-listed in `signoff/pending` with its figure, and the record of the run is
-`runs/r07_clean_build.rst`. Of the own checks, all pass but the port-register
-clock spread (`check-clocks`).
+The block is not signed off, and release 1.0 is not signed off. Run R10 built
+the design from an empty build folder at commit 3ca809e with `make signoff`
+and went to GDS without a stop; its whole `signoff run` (with `--record`) gave
+SIGNOFF FAIL with one open check: setup at SS misses by 5.1 ps on 1 of 14,872
+endpoints. Every other check passed, among them DRC, routing (no violation),
+clocks, electrical, hold at every corner and mode, LVS, power and IR drop,
+bench, gate-level simulation, coverage, mutants and equivalence. Of the own
+checks, two fail: the `core_clk` port-register spread (60.3 ps against the
+plan's 60 ps) and the bad case of the four-state reset check. The target's
+own sign-off call did not run (see below), so the sign-off runs were made by
+hand on that build. The record of the run is `runs/r10_closure_build.rst`, and
+every miss is a row of `signoff/pending`.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run, commit |
+Figures from R10 (commit 3ca809e; the sign-off runs at 3ca809e and 884f48c on
+that build).
+
+| Target | Specification | Measured | Source |
 |---|---|---|---|
-| Sweep throughput (`sweep_cycles`, LANES = 4) | at most 17,536 cycles | 17,468 | bench `test=workload`, R07 |
-| Setup at SS, 833 ps, extracted | met | -13.8 ps on 38 lane partial-product endpoints | R07 sign-off, 88efccf |
-| Hold at SS and FF, extracted | met | SS met; FF -3.0 ps on 6 SRAM write-data endpoints (func and shift) | R07 sign-off, 88efccf |
-| Slew at SS, TT and FF | Liberty limit 320 ps | 52 (SS) to 141 (FF) pins over, worst 350 ps, mostly scan-enable pins | R07 sign-off, 88efccf |
-| Port-register clock arrival (`core_clk`) | within 41.7 ps of the mean (sign-off); spread at most 60 ps (plan) | 44.7 ps from the mean, spread 67.0 ps at SS (58.9 ps at FF); `hclk` 21.9 ps | R07 sign-off and `make check-clocks` |
-| Clock-pin slew at TT | at most 60 ps | 22.7 ps | R07 sign-off |
-| Routing | no overflow, no violation | no overflow (15.95% used); 2 spacing violations left by the detailed router against the notch's obstruction | R07 sign-off |
-| DRC (kit deck) | no class beyond a stock block's | 414 M6.W.2 and 137 V7.M7.EN.1 markers at the power grid's M5-to-M8 via stacks | R07 sign-off |
-| Static IR drop | at most 3% per rail | 0.57% VDD, 0.73% VSS (84.2 mW at TT on the workload) | R07 sign-off |
-| Scan shift, four-state reset run | every chain shifts; no control output unknown after reset | 8 of 8 chains (6,788 flops); final netlist passes | `make check-scan`, `make check-xcheck-final`, R07 |
-| Bank address register to accumulator | at most 7 register stages | 7 | `make check-depth`, R07 |
-| SLVT share of cells | at most 28% | 10.5% of 60,371 cells | `make check-vt-share`, R07 |
-| Utilization of the L at start | 46% | 45.2% (A_std 7,641.7 um2, L 41,799.1 um2) | `make check-floorplan`, R07 |
-| Crossbar-region global-route usage | under 85% on every signal layer | at most 77.1% (M2) | `make check-xbar`, R07 |
-| Cells at synthesis | about 50,000 (corrected to 54,000 at four lanes) | 55,025 (the sign-off size check reports 49,983) | R07 |
-| Coverage | 90% of lines and branches | 98.9% lines, 98.1% branches, no exclusions | R07 sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | R07 sign-off |
+| Sweep throughput (`sweep_cycles`, LANES = 4) | at most 17,536 cycles | 17,468 | bench `test=workload` |
+| Setup at SS, 833 ps, extracted | met | -5.1 ps on 1 of 14,872 endpoints (lane partial product); TT +158 ps, FF +217 ps | sign-off slack |
+| Hold at SS, TT and FF, extracted | met | +5.6 ps (FF), +10.6 ps (TT), +19.1 ps (SS) | sign-off slack |
+| Slew, capacitance, fanout | Liberty limits | none over | sign-off electrical |
+| Port-register clock arrival (`core_clk`) | within 41.7 ps of the mean (sign-off); spread at most 60 ps (plan) | 38.7 ps from the mean; spread 60.3 ps at SS | sign-off clocks, `make check-clocks` |
+| Clock-pin slew at TT | at most 60 ps | 45.3 ps | sign-off clocks |
+| Routing | no overflow, no violation | no overflow (15.97% used), 0 violations | global route, sign-off routing |
+| DRC (kit deck) | no class beyond a stock block's | 0 (114 of 570 windows) | sign-off drc |
+| Static IR drop | at most 3% per rail | 0.78% (5.5 mV), 83.8 mW at TT on the workload | sign-off ir, power |
+| Scan shift, four-state reset run | every chain shifts; no control output unknown after reset | 8 of 8 chains (6,879 flops); final netlist passes (4 masks after 17,718 cycles), synthesized netlist passes | `make check-scan`, `make check-xcheck-final`, `make check-xcheck` |
+| Bank address register to accumulator | at most 7 register stages | 7 | `make check-depth` |
+| SLVT share of cells | at most 28% | 10.8% of 60,212 cells | `make check-vt-share` |
+| Utilization of the L at start | 46% | 45.2% (A_std 7,655.8 um2, L 41,799.1 um2) | `make check-floorplan` |
+| Crossbar-region global-route usage | under 85% on every signal layer | at most 77.7% (M2) | `make check-xbar` |
+| Die area (frozen outline) | at most 56,015.2 um2 | 56,015.2 um2 | sign-off goals |
+| Cells at synthesis | about 50,000 (corrected to 54,000 at four lanes) | 55,010 (the sign-off size check counts 55,002) | synthesis |
+| Coverage | 90% of lines and branches | 98.9% lines, 98.1% branches | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | sign-off mutants |
 
 ## RTL freeze
 
-The RTL is frozen at the state synthesized for runs R04 to R07 (no RTL
-change since commit 61f0b30). The synthesized netlist has 55,025 standard
-cells with 7,146.9 um2, and 7,641.7 um2 after scan replacement (`A_STD` in
-`flow/config.mk`). At 46% of the L, with the macros, that gives a core box of
-293.760 x 183.600 um with a notch of 132.192 x 91.800 um (L core area
-41,799.1 um2 on the placement grid, die 298.080 x 187.920 um). An RTL change
-now needs a reason from a report, a review finding or a failing test. The
+The outline is frozen (`A_STD` 7,641.7 um2 in `flow/config.mk`): a core box of
+293.760 x 183.600 um with a notch of 132.192 x 91.800 um, die 298.080 x
+187.920 um. After the freeze the RTL changed twice for reasons from the routed
+run R07: eight copies of the element select in each lane (design review DR8)
+and one set of request registers kept in each bank (DR19). The netlist has
+55,010 cells and 7,655.8 um2 after scan replacement, 0.2% above `A_STD`. The
 table and its derivation are in `doc/plan.rst`.
 
 ## What is open
 
-The first four items are rows of `signoff/pending`, with their figures from
-R07.
-
-- Setup at SS misses by 13.8 ps on 38 lane partial-product endpoints, and
-  hold at FF by 3.0 ps on 6 SRAM write-data endpoints. The timing ECO
-  (`make eco`) repairs both in its repair step on the routed database (setup
-  +0.4 ps with 74 resized cells, hold +10.0 ps with 108 buffers, by its own
-  extraction), but its detailed route then
-  lays every net again, so `make final` does not take it yet.
-- Slew is over the 320 ps Liberty limit on up to 141 pins (FF), mostly the
-  scan-enable pins, and two spacing violations remain from the detailed
-  router. Both wait for the same incremental ECO.
-- DRC finds M6 width and V7 enclosure markers at the power grid's M5-to-M8
-  via stacks, whose M6 and M7 landing pads are as tall as the 1.6 um M8
-  straps. The grid script must limit those stacks.
-- `core_clk` port registers that only `core_rst_n` reaches are clocked up to
-  44.7 ps from the mean (limit 41.7 ps), and their spread is 67.0 ps against
-  the plan's 60 ps.
+- Setup at SS misses by 5.1 ps on one lane partial-product endpoint (R10). The
+  timing ECO (`make eco`) now keeps the routed nets and routes only the
+  changed ones (5,269 guides for 433 nets in a test on R07's database), but
+  that test was stopped in the router's third pass after a pin of an
+  untouched net lost its access point, so `make final` does not take it.
+- The `core_clk` port registers spread over 60.3 ps at SS, against the plan's
+  60 ps (sign-off's 41.7 ps from the mean passes at 38.7 ps). The delay stages
+  for early leaves are sized at 18 ps a stage and overshoot on some bank
+  registers.
+- The bad case of `make check-xcheck` fails on its own baseline: plain Yosys
+  synthesis of the unchanged RTL leaves `fb_tready` unknown from cycle 140
+  after reset, while the flow's netlist passes. The cause is not found.
+- `make signoff` passed `--release` and `--record` to one signoff run, which
+  the command refuses, and a space in `SIGNOFF_ARGS` reached the stage hashes;
+  the build itself was not touched up to the clock tree, but the sign-off runs
+  were made by hand. One `make signoff` that ends in its own sign-off call has
+  not been run since.
+- The timing views match the netlist within 5 ps at every port group but
+  `grp_ready` and `grp_last` (up to 7.1 ps at FF, on R07's data), whose port
+  buffers sit far from their pins.
 - Two mutants survive. No input that the interface note allows shows them:
-  consecutive vectors never share a tone index, and a core reset shorter
-  than its 16-cycle minimum is outside the specification.
-- Flat synthesis merges the eight bank address registers into one set, so
-  the plan's register per bank channel is not in the netlist (the depth is
-  still 7).
+  consecutive vectors never share a tone index, and a core reset shorter than
+  its 16-cycle minimum is outside the specification.
 - The SRAM has a typical view only, so every timing and power figure that
-  involves it is an estimate. Its read data is unknown in test mode, and
-  test-pattern generation must treat it as an unknown source.
-- The DRC deck ran on 114 of the die's 570 windows, as the command draws
-  them, so markers outside those windows are not counted.
-- The R07 build was started by `make signoff` at commit 4cbe463 and
-  continued by `make final` at the commits up to 88efccf, whose changes the
-  stages up to detailed routing do not read (see the run record). A single
-  uninterrupted `make signoff` at one commit has not been run.
+  involves it is an estimate. Its read data is unknown in test mode.
+- The DRC deck ran on 114 of the die's 570 windows, as the command draws them.
+
+## Release 1.0
+
+Release 1.0 is commit RELEASE_COMMIT: the RTL, constraints and flow of R10
+(3ca809e; the later commits change the timing ECO, the hand-off scripts, the
+documents and the pending rows, none of which the build reads), the hand-off
+views of `make handoff` (GDS, LEF of the L, late and early timing views at SS
+and FF, netlist, SPEF, SDC per mode and corner), and the records in `runs/`.
+`signoff run signoff/barometer_uge.toml --release` on R10's build gave:
+RELEASE_VERDICT. 1.0 is not signed off. Its open items are those above.
 
 ## Tools
 
@@ -112,8 +121,10 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make final` | the flow to GDS (`6_final.gds`), each stage redone only when its inputs' content changes |
 | `make signoff` | a clean rebuild to GDS, then `make signoff-checks` |
 | `make signoff-checks` | the whole `signoff run` and the own checks on the build as it stands; fails short of SIGNOFF PASS |
-| `make handoff` | the hand-off views (GDS, LEF, SS and FF timing views, netlist, SPEF, SDC) in `build/handoff/` |
-| `make eco` | the timing ECO on the routed database into `5_4_eco.odb` (not taken by `final`, see R07) |
+| `make handoff` | the hand-off views (GDS, LEF of the L, late and early SS and FF timing views, netlist, SPEF, SDC per mode and corner) in `build/handoff/` |
+| `make check-handoff` | the notch stand-in and pin-side check of the LEF, the SDC read-back and the timing views against the netlist, each shown failing on a bad input |
+| `make picture-place`, `make picture-final` | the placed cells by unit in `runs/img/` |
+| `make eco` | the timing ECO on the routed database into `5_4_eco.odb` (not taken by `final`) |
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases/` |
 
 The own checks of `make signoff-checks`, each of which is shown to fail on a
