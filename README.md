@@ -25,7 +25,8 @@ endpoints. Every other check passed, among them DRC, routing (no violation),
 clocks, electrical, hold at every corner and mode, LVS, power and IR drop,
 bench, gate-level simulation, coverage, mutants and equivalence. Of the own
 checks, two fail: the `core_clk` port-register spread (60.3 ps against the
-plan's 60 ps) and the bad case of the four-state reset check. The target's
+plan's 60 ps) and the bad case of the four-state reset check; of the
+hand-off checks, the timing views miss on two ports. The target's
 own sign-off call did not run (see below), so the sign-off runs were made by
 hand on that build. The record of the run is `runs/r10_closure_build.rst`, and
 every miss is a row of `signoff/pending`.
@@ -85,9 +86,10 @@ table and its derivation are in `doc/plan.rst`.
   the build itself was not touched up to the clock tree, but the sign-off runs
   were made by hand. One `make signoff` that ends in its own sign-off call has
   not been run since.
-- The timing views match the netlist within 5 ps at every port group but
-  `grp_ready` and `grp_last` (up to 7.1 ps at FF, on R07's data), whose port
-  buffers sit far from their pins.
+- The timing views of R10 match the netlist within 5 ps at every port group
+  but `grp_ready` (13.9 ps at SS) and `grp_last` (6.1 ps at FF), whose port
+  buffers sit far from their pins (`make check-handoff`, `runs/r10_handoff.txt`).
+  The LEF of the L and the resolved SDCs pass their checks.
 - Two mutants survive. No input that the interface note allows shows them:
   consecutive vectors never share a tone index, and a core reset shorter than
   its 16-cycle minimum is outside the specification.
