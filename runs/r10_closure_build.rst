@@ -47,6 +47,10 @@ The ``--record`` run gave::
     SIGNOFF FAIL barometer_uge (not signed off): 23 passed; failed: routing,
     drc, clocks, electrical; open: slack
 
+The ``--release`` run at 884f48c, with those rows gone, gave
+``SIGNOFF FAIL barometer_uge (not signed off): 28 passed; failed: slack``
+(``runs/r10_release.txt``).
+
 routing, drc, clocks and electrical failed only on their R07 pending rows
 (``nothing fails under the pending row ... remove the row``), so every item of
 them passed. The rows are gone.

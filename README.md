@@ -33,8 +33,8 @@ every miss is a row of `signoff/pending`.
 
 ## Targets and results
 
-Figures from R10 (commit 3ca809e; the sign-off runs at 3ca809e and 884f48c on
-that build).
+Figures from R10 (built at commit 3ca809e; its sign-off runs at 3ca809e and,
+with `--release`, at 884f48c on the same build).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -99,13 +99,17 @@ table and its derivation are in `doc/plan.rst`.
 
 ## Release 1.0
 
-Release 1.0 is commit RELEASE_COMMIT: the RTL, constraints and flow of R10
-(3ca809e; the later commits change the timing ECO, the hand-off scripts, the
+Release 1.0 is commit 884f48c: the RTL, constraints and flow of R10 (3ca809e;
+the commits between change the timing ECO, the hand-off scripts, the
 documents and the pending rows, none of which the build reads), the hand-off
-views of `make handoff` (GDS, LEF of the L, late and early timing views at SS
-and FF, netlist, SPEF, SDC per mode and corner), and the records in `runs/`.
-`signoff run signoff/barometer_uge.toml --release` on R10's build gave:
-RELEASE_VERDICT. 1.0 is not signed off. Its open items are those above.
+views that `make handoff` wrote from R10's build at that commit (GDS, LEF of
+the L, late and early timing views at SS and FF, netlist, SPEF, SDC per mode
+and corner), and the records in `runs/`. `signoff run
+signoff/barometer_uge.toml --release` on R10's build at 884f48c gave
+`SIGNOFF FAIL barometer_uge (not signed off): 28 passed; failed: slack`
+(`runs/r10_release.txt`). 1.0 is not signed off; its open items are listed
+above, the release bar's one failure being the 5.1 ps setup miss. Later
+commits hold only the records of that release.
 
 ## Tools
 
