@@ -34,7 +34,9 @@ SYNTH_INPUTS ?= rtl flow/constraints flow/config.mk flow/timing.mk $(wildcard fl
 LAYOUT_INPUTS ?= $(filter-out flow/scripts/eco_% flow/scripts/final_%,$(shell find flow -type f -not -name '*~'))
 ECO_INPUTS ?= flow
 TOOLS := $(shell $(OPENROAD) -version 2>/dev/null | tail -1) $(shell yosys -V 2>/dev/null) $(FLOW_HOME)
-OVERRIDES := $(sort $(filter-out NUM_CORES=% FLOW_WORK=% SIGNOFF_ARGS=%,$(MAKEOVERRIDES)))
+# SIGNOFF_ARGS with a space reaches MAKEOVERRIDES as several words, and the words after
+# the first start with --.
+OVERRIDES := $(sort $(filter-out NUM_CORES=% FLOW_WORK=% SIGNOFF_ARGS=% --%,$(MAKEOVERRIDES)))
 
 content = find $(1) -type f -not -name '*~' | LC_ALL=C sort | xargs -r sha256sum
 

@@ -21,7 +21,9 @@ The block is not signed off, and release 1.0 is not signed off. Run R10 built
 the design from an empty build folder at commit 3ca809e with `make signoff`
 and went to GDS without a stop; its whole `signoff run` (with `--record`) gave
 SIGNOFF FAIL with one open check: setup at SS misses by 5.1 ps on 1 of 14,872
-endpoints. Every other check passed, among them DRC, routing (no violation),
+endpoints. Every other check passed its items (drc, routing, clocks and
+electrical failed there only on R07's pending rows, which the release run at
+884f48c no longer has), among them DRC, routing (no violation),
 clocks, electrical, hold at every corner and mode, LVS, power and IR drop,
 bench, gate-level simulation, coverage, mutants and equivalence. Of the own
 checks, two fail: the `core_clk` port-register spread (60.3 ps against the
@@ -82,10 +84,10 @@ table and its derivation are in `doc/plan.rst`.
   synthesis of the unchanged RTL leaves `fb_tready` unknown from cycle 140
   after reset, while the flow's netlist passes. The cause is not found.
 - `make signoff` passed `--release` and `--record` to one signoff run, which
-  the command refuses, and a space in `SIGNOFF_ARGS` reached the stage hashes;
-  the build itself was not touched up to the clock tree, but the sign-off runs
-  were made by hand. One `make signoff` that ends in its own sign-off call has
-  not been run since.
+  the command refuses, and a space in `SIGNOFF_ARGS` reached the stage hashes
+  (the Makefile now drops those words); the build itself was not touched from
+  the clock tree on, but the sign-off runs were made by hand. One `make
+  signoff` that ends in its own sign-off call has not been run since.
 - The timing views of R10 match the netlist within 5 ps at every port group
   but `grp_ready` (13.9 ps at SS) and `grp_last` (6.1 ps at FF), whose port
   buffers sit far from their pins (`make check-handoff`, `runs/r10_handoff.txt`).
