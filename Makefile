@@ -74,18 +74,24 @@ $(eval $(call stage,place,global-place,$(LAYOUT_INPUTS),do-3_4_place_resized do-
 $(eval $(call stage,cts,place,$(LAYOUT_INPUTS),do-cts,4_cts.odb))
 $(eval $(call stage,global-route,cts,$(LAYOUT_INPUTS),do-5_1_grt,5_1_grt.odb))
 $(eval $(call stage,route,global-route,$(LAYOUT_INPUTS),do-5_2_route do-5_3_fillcell,5_3_fillcell.odb))
+# Timing ECO on the routed database by Vt swap alone, which keeps every wire:
+# late clock leaves first, at the slow corner only, then the data cells of
+# failing setup paths. The final steps take its database as 5_route.odb.
+ECO_VT = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco;
+ECO_ROUTE_DB = cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb;
+$(eval $(call stage,eco,route,$(ECO_INPUTS),run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_clock.tcl RUN_LOG_NAME_STEM=5_4_eco_clock CORNERS=slow do-5_route.sdc,5_route.odb,$$(ECO_VT) $$(ECO_ROUTE_DB)))
 # The final report's hook is given here rather than in config.mk, so that it
 # stays out of the hashes of the earlier stages.
-$(eval $(call stage,final,route,$(ECO_INPUTS),PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/scripts/final_report_pre.tcl do-5_route do-5_route.sdc do-finish do-gds,6_final.gds))
+$(eval $(call stage,final,eco,$(ECO_INPUTS),PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/scripts/final_report_pre.tcl do-finish do-gds,6_final.gds))
 
-# Timing ECO on the routed database, off the path to final: it repairs with
-# extracted parasitics, clears the guides of every net that keeps its wires and
-# routes the changed nets again, into 5_4_eco.odb. It fails rather than write
-# the database when the router's violations rise or a corner's slack worsens.
-# Its one full test on R07's routed database was stopped in the third pass of
-# the detailed route (184 violations at 90%, after DRT-1231 on an untouched
-# net), so final does not take it yet.
-$(eval $(call stage,eco,route,$(ECO_INPUTS),run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco,5_4_eco.odb))
+# Timing ECO with new cells, off the path to final: it repairs setup and hold
+# with extracted parasitics, clears the guides of every net that keeps its
+# wires and routes the changed nets again, into 5_5_eco_route.odb. It fails
+# rather than write the database when the router's violations rise or a
+# corner's slack worsens. Its one full test on R07's routed database was
+# stopped in the third pass of the detailed route (184 violations at 90%, after
+# DRT-1231 on an untouched net).
+$(eval $(call stage,eco-route,route,$(ECO_INPUTS),run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_5_eco_route,5_5_eco_route.odb))
 
 # HAND-OFF VIEWS
 # The LEF is the flow's abstract with its obstructions cut to the L. Its step also
@@ -257,6 +263,14 @@ check-xcheck: synth
 check-xcheck-final: final
 	tests/run_xcheck.sh $(RESULTS)/6_final.v
 
+# The timing ECO's swap check, on its own database: a Vt swap must pass and a
+# swap to another drive strength must be refused.
+.PHONY: check-eco
+check-eco: eco
+	@mkdir -p $(CHECKS)
+	ODB=$(RESULTS)/5_4_eco.odb $(CHECK_RUN) tests/cases/eco_swap_bad.tcl 2>&1 | tee $(CHECKS)/eco_swap_bad.log
+	@test "$$(grep -c '^PASS eco swap check' $(CHECKS)/eco_swap_bad.log)" -eq 2
+
 # Scan shift through every chain of the final netlist, in the order that the
 # stitcher reports, and the same run on broken copies of it.
 REPORTS := $(WORK_HOME)/reports/asap7/barometer_uge/$(FLOW_VARIANT)
@@ -366,7 +380,7 @@ ci:
 # the project's own checks. Every step runs, and any failure fails the target,
 # an open sign-off item too: only SIGNOFF PASS passes.
 OWN_CHECKS ?= check-floorplan check-xbar check-depth check-vt-share check-xcheck \
-              check-xcheck-final check-scan check-clocks
+              check-xcheck-final check-scan check-clocks check-eco
 
 .PHONY: signoff
 signoff:

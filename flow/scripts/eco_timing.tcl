@@ -11,7 +11,7 @@ set_propagated_clock [all_clocks]
 # extracted in a session of its own. Every corner reads the same SPEF because
 # the kit's extraction rules have a single corner.
 proc read_parasitics {odb spef} {
-  set script $::env(OBJECTS_DIR)/5_4_eco_extract.tcl
+  set script $::env(OBJECTS_DIR)/5_5_eco_route_extract.tcl
   set file [open $script w]
   puts $file "read_db $odb"
   puts $file "define_process_corner -ext_model_index 0 X"
@@ -38,7 +38,7 @@ proc report_slack {label} {
   return $slacks
 }
 
-read_parasitics $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco_before.spef
+read_parasitics $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_5_eco_route_before.spef
 set slacks_before [report_slack routed]
 
 # ROUTER VIOLATIONS BEFORE
@@ -306,7 +306,7 @@ puts "eco: $routed_nets nets go to the detailed router"
 # Pin access is recomputed for every cell, and a pin of an untouched net can
 # come out without an access point (DRT-1231). Such a net loses its wires,
 # gets its guides back, and the route runs again.
-set eco_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+set eco_drc $::env(REPORTS_DIR)/5_5_eco_route_drc.rpt
 set route_args [list -output_drc $eco_drc -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
@@ -353,7 +353,7 @@ while {[catch {tee -variable route_log [list detailed_route {*}$route_args]} mes
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets after the detailed route"
 }
-if {[check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log]} {
+if {[check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_route_antennas.log]} {
   error "eco: the detailed route left antenna violations"
 }
 
@@ -372,13 +372,13 @@ check_placement
 # The database is written under a provisional name for the extraction, and
 # takes its stage name only once timing has been read from it. A corner that
 # fails after the ECO must not fail by more than before it.
-set unchecked $::env(RESULTS_DIR)/5_4_eco-unchecked.odb
+set unchecked $::env(RESULTS_DIR)/5_5_eco_route-unchecked.odb
 write_db $unchecked
-read_parasitics $unchecked $::env(RESULTS_DIR)/5_4_eco.spef
+read_parasitics $unchecked $::env(RESULTS_DIR)/5_5_eco_route.spef
 set slacks_after [report_slack "after ECO"]
 foreach {corner setup hold} $slacks_before {corner_after setup_after hold_after} $slacks_after {
   if {($setup_after < 0 && $setup_after < $setup) || ($hold_after < 0 && $hold_after < $hold)} {
     error "eco: $corner timing is worse after the ECO, kept in $unchecked"
   }
 }
-file rename -force $unchecked $::env(RESULTS_DIR)/5_4_eco.odb
+file rename -force $unchecked $::env(RESULTS_DIR)/5_5_eco_route.odb

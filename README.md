@@ -132,7 +132,8 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 | `make handoff` | the hand-off views (GDS, LEF of the L, late and early SS and FF timing views, netlist, SPEF, SDC per mode and corner) in `build/handoff/` |
 | `make check-handoff` | the notch stand-in and pin-side check of the LEF, the SDC read-back and the timing views against the netlist, each shown failing on a bad input |
 | `make picture-place`, `make picture-final` | the placed cells by unit in `runs/img/` |
-| `make eco` | the timing ECO on the routed database into `5_4_eco.odb` (not taken by `final`) |
+| `make eco` | the timing ECO by Vt swap on the routed database (`5_4_eco.odb`), which `final` takes |
+| `make eco-route` | the timing ECO with new cells and an incremental detailed route (`5_5_eco_route.odb`, not taken by `final`) |
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases/` |
 
 The own checks of `make signoff-checks`, each of which is shown to fail on a
