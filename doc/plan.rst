@@ -193,6 +193,14 @@ in the center, and setup on the read path into the center, so the SRAMs lead
 slightly. A lead of 10 ps gives back more hold than the 5% derate takes from
 the chains, which share only the root with the registers.
 
+A few leaves hang at the end of a long branch net and reach their registers
+late, which the tree builder does not balance (R10: ``clkbuf_leaf_65`` and
+``clkbuf_leaf_64``, 25 to 30 ps of wire behind their driver, set the latest
+port registers at 347 to 350 ps). After routing, the timing ECO swaps such
+leaf buffers to SLVT, which has the same outline and pins, until the port
+registers spread by at most 55 ps at SS (``ECO_PORT_SKEW``). One swap takes
+about 7.5 ps off a leaf at SS, and no wire moves.
+
 In mode ``shift`` both clocks run at 10 ns with ``scan_en`` and ``test_mode``
 held at 1. The flow's own repair constraints leave both free, because OpenSTA
 passes no edge through an ICG whose test enable is held at 1, and shift paths

@@ -5,20 +5,16 @@ cd "$(dirname "$0")/.."
 
 out=build/xcheck/bad
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
-nldm=$flow_home/platforms/asap7/lib/NLDM
 export TMPDIR=/tmp
-for tool in yosys iverilog vvp; do
+for tool in make yosys iverilog vvp; do
   command -v $tool > /dev/null || { echo "XCHECK-BAD FAIL $tool not found"; exit 1; }
 done
+if [ ! -f "$flow_home/Makefile" ]; then
+  echo "XCHECK-BAD FAIL no flow Makefile in $flow_home"
+  exit 1
+fi
 rm -rf "$out"
-mkdir -p "$out/lib" "$out/original" "$out/mutant"
-
-# LIBERTY
-# abc reads plain files, so the compressed libraries are unpacked into the build folder.
-cp "$nldm/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib" "$out/lib/SEQ.lib"
-for group in AO OA SIMPLE INVBUF; do
-  zcat "$nldm"/asap7sc7p5t_${group}_RVT_TT_nldm_2*.lib.gz > "$out/lib/$group.lib"
-done
+mkdir -p "$out/original" "$out/mutant"
 
 # RTL COPIES
 cp rtl/*.sv "$out/original/"
@@ -30,25 +26,26 @@ if [ "$(diff "$out/original/group_former.sv" "$out/mutant/group_former.sv" | gre
 fi
 
 # SYNTHESIS
+# Both copies go through the flow's own synthesis steps and settings, because four-state
+# results depend on how the reset logic is mapped. A plain synth and abc run merged the
+# zero-fill reset of fill_address_q[6] into its increment, which left a D input of NOR(q, ~q)
+# in reset that the gates resolve to 0 and the simulation does not.
+work=$PWD/$out/flow
 synthesize() {
-  local dir=$1
+  local variant=$1
+  local dir=$PWD/$out/$variant
   local files="$dir/uge_pkg.sv $(ls "$dir"/*.sv | grep -v '/uge_pkg.sv$' | tr '\n' ' ')"
-  local cells="-liberty $out/lib/AO.lib -liberty $out/lib/OA.lib -liberty $out/lib/SIMPLE.lib -liberty $out/lib/INVBUF.lib"
-  yosys -q -l "$dir/synth.log" -p "
-    read_liberty -lib $out/lib/SEQ.lib
-    read_liberty -lib $nldm/fakeram_256x128.lib
-    read_slang $files --top barometer_uge
-    hierarchy -top barometer_uge
-    synth -top barometer_uge -flatten
-    dfflibmap -liberty $out/lib/SEQ.lib
-    abc $cells
-    opt_clean
-    write_verilog -noattr $dir/netlist.v" > /dev/null
+  # The flow's make must not inherit the calling make's flags and variables.
+  env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES \
+    make --no-print-directory -C "$flow_home" DESIGN_CONFIG="$PWD/flow/config.mk" \
+    WORK_HOME="$work" FLOW_VARIANT=$variant NUM_CORES=1 DONT_USE_CELLS='$(SCAN_DONT_USE_CELLS)' \
+    VERILOG_FILES="$files" do-yosys-canonicalize do-yosys > "$dir/synth.log" 2>&1
+  test -s "$work/results/asap7/barometer_uge/$variant/1_2_yosys.v"
 }
 
-synthesize "$out/original" &
+synthesize original &
 original_synth=$!
-synthesize "$out/mutant" &
+synthesize mutant &
 mutant_synth=$!
 wait $original_synth || { echo "XCHECK-BAD FAIL synthesis of the original, see $out/original/synth.log"; exit 1; }
 wait $mutant_synth || { echo "XCHECK-BAD FAIL synthesis of the mutant, see $out/mutant/synth.log"; exit 1; }
@@ -56,9 +53,9 @@ wait $mutant_synth || { echo "XCHECK-BAD FAIL synthesis of the mutant, see $out/
 # CHECKS
 original_status=0
 mutant_status=0
-tests/run_xcheck.sh "$out/original/netlist.v" > "$out/original.log" 2>&1 &
+tests/run_xcheck.sh "$work/results/asap7/barometer_uge/original/1_2_yosys.v" > "$out/original.log" 2>&1 &
 original_run=$!
-tests/run_xcheck.sh "$out/mutant/netlist.v" > "$out/mutant.log" 2>&1 &
+tests/run_xcheck.sh "$work/results/asap7/barometer_uge/mutant/1_2_yosys.v" > "$out/mutant.log" 2>&1 &
 mutant_run=$!
 wait $original_run || original_status=$?
 wait $mutant_run || mutant_status=$?
