@@ -69,9 +69,12 @@ export SKIP_REPORT_METRICS = 1
 # TIMING ECO
 # The routed database is repaired by Vt swap alone. Late clock leaves are swapped until
 # the core_clk port registers spread by at most 55 ps at the slow corner, 5 ps inside the
-# plan's 60, which leaves room for the fast corner. Setup is then swapped to 5 ps. On R10's
+# plan's 60, which leaves room for the fast corner. Setup is then swapped to 5 ps, and a
+# swap is kept only while hold stays at 2 ps or at its value before, if lower. On R10's
 # routed database the ECO's own extraction read the same spread (60.3 ps) and setup slack
 # (-5.1 ps) as the own clock check and sign-off, and a fast-corner hold 0.6 ps under
 # sign-off's.
 export ECO_PORT_SKEW = 55
 export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_FLOOR = 2
+export ECO_ROUNDS = 20

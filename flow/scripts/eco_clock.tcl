@@ -51,16 +51,22 @@ proc port_latencies {} {
 # Leaf buffers that reach the last port registers late, at the end of a long
 # branch, take the fastest Vt of their size until the port registers' spread
 # at the slow corner is within ECO_PORT_SKEW. This leaves the tree and its
-# wires as routed.
+# wires as routed. The nets of a swapped cell lose their parasitics in the
+# timer, so the SPEF is read again after each round.
 set masters [cell_masters]
+set lengths [wire_lengths]
 start_swaps
-for {set round 1} {$round <= 4} {incr round} {
+for {set round 1} {1} {incr round} {
   set latencies [port_latencies]
   set low [lindex $latencies 0 0]
   set high [lindex $latencies end 0]
   puts [format "eco: round %d, core_clk port registers from %.1f to %.1f ps, spread %.1f ps" \
     $round $low $high [expr {$high - $low}]]
   if {$high - $low <= $::env(ECO_PORT_SKEW)} break
+  if {$round > 4} {
+    puts "eco: the spread stays over $::env(ECO_PORT_SKEW) ps after four rounds"
+    break
+  }
 
   set leaves [dict create]
   foreach entry $latencies {
@@ -72,7 +78,7 @@ for {set round 1} {$round <= 4} {incr round} {
   set swapped 0
   dict for {leaf master} $leaves {
     if {![regexp {^(BUF\S+)_ASAP7_75t_(L|R)$} $master -> size]} continue
-    replace_cell [get_cells $leaf] [get_lib_cells */${size}_ASAP7_75t_SL]
+    replace_cell [get_cells $leaf] [lib_cell ${size}_ASAP7_75t_SL]
     puts "eco: $leaf from $master to ${size}_ASAP7_75t_SL"
     incr swapped
   }
@@ -80,8 +86,10 @@ for {set round 1} {$round <= 4} {incr round} {
     puts "eco: no late leaf left to swap"
     break
   }
+  read_parasitics $spef
 }
 
 set swaps [check_swaps $masters]
+check_wires $lengths
 puts "eco: [llength $swaps] clock buffers swapped to another Vt"
 write_db $::env(RESULTS_DIR)/5_4_eco_clock.odb

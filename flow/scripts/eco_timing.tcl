@@ -5,40 +5,11 @@ set scale [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# Extraction rewrites every wire of the database it reads, in its own order and
-# without the detailed router's patches, and a router that reads those wires
-# back finds violations at nearly every pin. Each database is therefore
-# extracted in a session of its own. Every corner reads the same SPEF because
-# the kit's extraction rules have a single corner.
-proc read_parasitics {odb spef} {
-  set script $::env(OBJECTS_DIR)/5_5_eco_route_extract.tcl
-  set file [open $script w]
-  puts $file "read_db $odb"
-  puts $file "define_process_corner -ext_model_index 0 X"
-  puts $file "extract_parasitics -ext_model_file $::env(RCX_RULES)"
-  puts $file "write_spef $spef"
-  close $file
-  file delete $spef
-  exec {*}$::env(OPENROAD_CMD) -no_splash $script >@ stdout 2>@ stderr
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
-
-proc report_slack {label} {
-  set slacks {}
-  foreach corner $::env(CORNERS) {
-    set setup [sta::worst_slack -corner $corner -max]
-    set hold [sta::worst_slack -corner $corner -min]
-    puts [format "eco: %s, %s setup %.1f ps, hold %.1f ps" $label $corner $setup $hold]
-    lappend slacks $corner $setup $hold
-  }
-  puts [format "eco: %s, %d setup and %d hold endpoints fail" $label \
-    [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
-  return $slacks
-}
-
-read_parasitics $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_5_eco_route_before.spef
+# A router that reads back wires rewritten by extraction finds violations at
+# nearly every pin, so each database is extracted in a session of its own.
+source [file dirname [info script]]/eco_util.tcl
+extract_spef $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_5_eco_route_before.spef
+read_parasitics $::env(RESULTS_DIR)/5_5_eco_route_before.spef
 set slacks_before [report_slack routed]
 
 # ROUTER VIOLATIONS BEFORE
@@ -374,7 +345,8 @@ check_placement
 # fails after the ECO must not fail by more than before it.
 set unchecked $::env(RESULTS_DIR)/5_5_eco_route-unchecked.odb
 write_db $unchecked
-read_parasitics $unchecked $::env(RESULTS_DIR)/5_5_eco_route.spef
+extract_spef $unchecked $::env(RESULTS_DIR)/5_5_eco_route.spef
+read_parasitics $::env(RESULTS_DIR)/5_5_eco_route.spef
 set slacks_after [report_slack "after ECO"]
 foreach {corner setup hold} $slacks_before {corner_after setup_after hold_after} $slacks_after {
   if {($setup_after < 0 && $setup_after < $setup) || ($hold_after < 0 && $hold_after < $hold)} {

@@ -93,3 +93,37 @@ proc check_swaps {masters} {
 proc start_swaps {} {
   global_route -start_incremental
 }
+
+# A lib cell of the given name, one of the corners' copies, for replace_cell.
+proc lib_cell {name} {
+  set cells [get_lib_cells -quiet */$name]
+  if {[llength $cells] == 0} {
+    return ""
+  }
+  return [lindex $cells 0]
+}
+
+# WIRES
+# The resizer's own swaps (repair_timing -sequence vt_swap) were seen to
+# destroy the wires of nets near the cells that it tried, so every net's wire
+# is compared before the database is written.
+proc wire_lengths {} {
+  set lengths [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    dict set lengths [$net getName] [expr {$wire eq "NULL" ? 0 : [$wire length]}]
+  }
+  return $lengths
+}
+
+proc check_wires {lengths} {
+  set changed {}
+  dict for {name length} [wire_lengths] {
+    if {![dict exists $lengths $name] || [dict get $lengths $name] != $length} {
+      lappend changed $name
+    }
+  }
+  if {[llength $changed] > 0} {
+    error "eco: [llength $changed] nets lost or changed their wires (first [lindex $changed 0])"
+  }
+}
