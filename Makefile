@@ -263,13 +263,13 @@ check-xcheck: synth
 check-xcheck-final: final
 	tests/run_xcheck.sh $(RESULTS)/6_final.v
 
-# The timing ECO's swap check, on its own database: a Vt swap must pass and a
-# swap to another drive strength must be refused.
+# The timing ECO's swap and wire checks, on its own database: a Vt swap must pass, and a
+# swap to another drive strength and a net without its wire must be refused.
 .PHONY: check-eco
 check-eco: eco
 	@mkdir -p $(CHECKS)
 	ODB=$(RESULTS)/5_4_eco.odb $(CHECK_RUN) tests/cases/eco_swap_bad.tcl 2>&1 | tee $(CHECKS)/eco_swap_bad.log
-	@test "$$(grep -c '^PASS eco swap check' $(CHECKS)/eco_swap_bad.log)" -eq 2
+	@test "$$(grep -c '^PASS eco' $(CHECKS)/eco_swap_bad.log)" -eq 3
 
 # Scan shift through every chain of the final netlist, in the order that the
 # stitcher reports, and the same run on broken copies of it.

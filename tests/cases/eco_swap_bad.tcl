@@ -34,3 +34,17 @@ if {![string match "*whose outline or pins differ" $message]} {
   exit 1
 }
 puts "PASS eco swap check: refuses [$size_cell getName] from BUFx2 to BUFx4"
+
+# A net that loses its wire must be found.
+set lengths [wire_lengths]
+set net [[[first_inst BUFx2_ASAP7_75t_L] findITerm Y] getNet]
+odb::dbWire_destroy [$net getWire]
+if {![catch {check_wires $lengths} message]} {
+  puts "FAIL eco wire check: passed [$net getName] without its wire"
+  exit 1
+}
+if {![string match "*lost or changed their wires*" $message]} {
+  puts "FAIL eco wire check: $message"
+  exit 1
+}
+puts "PASS eco wire check: finds [$net getName] without its wire"
