@@ -8,8 +8,8 @@ barometer_uge,exceptions,5
 barometer_uge,hold_slack_ns,0.005623
 barometer_uge,max_delays_ns,10.833
 barometer_uge,period_ns,0.833
-barometer_uge,power_mw,83.769
-barometer_uge,setup_slack_ns,-0.005103
+barometer_uge,power_mw,83.795
+barometer_uge,setup_slack_ns,0.008697
 barometer_uge,synth_cells,55002
 barometer_uge,timed_endpoints,29856
 barometer_uge,wire_length_um,499115
