@@ -35,9 +35,9 @@ DR7   serious  Sine entries 125 to 127 round to 1024, and     Table entries are 
                                                                                                              (case extremes).
 DR8   serious  The element select and eight 8x8 multiplies   The SRAM outputs go straight to the operand    placed timing at SS (runs/), depth script.
                in one stage are the longest lane logic.       register, and the multiply has two stages.     Routed run R07 missed setup by 13.8 ps on
-                                                              Each lane keeps eight copies of the element    this path, R10 by 5.1 ps on one endpoint.
-                                                              select, one per operand byte, kept through
-                                                              synthesis.
+                                                              Each lane keeps eight copies of the element    this path, R10 by 5.1 ps on one endpoint,
+                                                              select, one per operand byte, kept through     which the timing ECO of R11 swapped to SLVT
+                                                              synthesis.                                     (25 cells): +8.7 ps, sign-off slack of R11.
 DR9   minor    Passes run back to back, so a normalizer       A result register in each lane, loaded on the  bench ``test=codes`` (case distinct: 60 of the
                working between passes has no time.            last accumulate.                               120 bits set, read back from ORTH0 to ORTH3).
 DR10  minor    Depth counted in cycles per product reads one  Depth is counted in register stages, and both  depth script on the netlist, seen to fail on

@@ -87,15 +87,15 @@ In scan shift mode both clocks run at 10 ns with ``scan_en`` and ``test_mode``
 at 1.
 
 Clock insertion delay from the clock port to the block's sinks, with the
-final extraction of run R10 (``make check-clocks``). The clock ports carry the
+final extraction of run R11 (``make check-clocks``). The clock ports carry the
 constraints' BUFx2 driving cell, which the timing views leave out:
 
 ============ ======= ============================ ==========================
 Clock        Corner  All sinks (min, mean, max)   Port registers, spread
 ============ ======= ============================ ==========================
-``core_clk`` SS      289.1, 313.9, 350.0 ps       60.3 ps
+``core_clk`` SS      289.1, 313.8, 342.5 ps       52.8 ps
 ``hclk``     SS      196.8, 207.1, 215.1 ps       18.3 ps
-``core_clk`` FF      165.3, 185.4, 224.1 ps       58.2 ps
+``core_clk`` FF      165.3, 185.4, 221.1 ps       55.2 ps
 ``hclk``     FF      110.1, 120.6, 125.4 ps       15.3 ps
 ============ ======= ============================ ==========================
 
@@ -140,7 +140,7 @@ Power
 
 Each SRAM is taken as 4 mW at full read rate for the IR analysis. The block
 draws 83.8 mW at TT on the sign-off workload, 60.8 mW of it in the SRAMs
-(run R10, an estimate, see below), and its static drop is 0.78% (5.5 mV) fed
+(runs R10 and R11, an estimate, see below), and its static drop is 0.78% (5.5 mV) fed
 at its M9 pins. That drop counts toward the chip's budget of 3% per rail, so
 the top keeps 2.2% for its own grid to the block's M9 straps. The supply pins
 are the M9 straps, a VDD and a VSS strap every 21.6 um, over M8 straps at

@@ -24,10 +24,13 @@ R07   88efccf  GDS, signoff -13.8     -162.5     -3.0 0        2     8,471      
 R08   3ca809e* clock tree   +0.1      0.0        10.0 n/a      n/a   n/a         n/a     r08_clock_tree_trials.rst
 R09   3ca809e* global route +0.07     0.0        15.3 0        n/a   8,680       68,966  r09_global_route_closure.rst
 R10   3ca809e  GDS, signoff -5.1      -5.1       5.6  0        0     8,482       66,235  r10_closure_build.rst
+R11   58e8838  GDS, signoff +8.7      0.0        5.6  0        0     8,482       66,235  r11_eco_build.rst
+R12   58e8838* placement    -2.7      -2.9       9.6  n/a      n/a   7,914       60,364  r12_port_buffer_trial.rst
 ===== ======== ============ ========= ========== ==== ======== ===== =========== ======= ===================================
 
 R08 and R09 (marked *) ran on the flow changes before they were committed in
-3ca809e, R09 without the last three that its record names. Area is the standard-cell area with taps (macros excluded), and for R01 the
+3ca809e, R09 without the last three that its record names. R12 (marked *)
+ran on 58e8838 with the uncommitted hook lines that its record gives. Area is the standard-cell area with taps (macros excluded), and for R01 the
 synthesized standard-cell area. Cells are the placed instances without the
 macros, and for R01 the synthesized cells. R04r is the R04 database after the
 flow's post-placement setup repair.

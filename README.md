@@ -7,51 +7,53 @@ of the 16 stations, and sends groups of up to four mutually orthogonal
 stations to the transmit beamformer as 16-bit masks. It is hardened flat in
 ASAP7 at 1.2 GHz with eight 256x128 SRAMs in an L-shaped outline.
 
-<img src="runs/img/final_small.png" width="440" alt="Routed layout of run R10"> <img src="runs/img/place_units_small.png" width="440" alt="Placement of run R10 by unit">
+<img src="runs/img/final_small.png" width="440" alt="Routed layout of run R11"> <img src="runs/img/place_units_small.png" width="440" alt="Placement of run R10 by unit">
 
-Left, the routed block of run R10 (the flow's own final picture); right, its
-placement coloured by unit (`make picture-place`): the eight SRAMs in facing
-pairs in the upper and east arms, the lanes, crossbar and operand register,
-decompressor and bank writer in the lower part and the center, and the notch
-of the transmit beamformer empty at the upper right.
+Left, the routed block of run R11 (the flow's own final picture, the same
+file as R10's); right, the
+placement of run R10 by unit (`make picture-place`), which R11 repeats
+exactly: the eight SRAMs in facing pairs in the upper and east arms, the
+lanes, crossbar and operand register, decompressor and bank writer in the
+lower part and the center, and the notch of the transmit beamformer empty at
+the upper right.
 
 ## Status
 
-The block is not signed off, and release 1.0 is not signed off. Run R10 built
-the design from an empty build folder at commit 3ca809e with `make signoff`
-and went to GDS without a stop; its whole `signoff run` (with `--record`) gave
-SIGNOFF FAIL with one open check: setup at SS misses by 5.1 ps on 1 of 14,872
-endpoints. Every other check passed its items (drc, routing, clocks and
-electrical failed there only on R07's pending rows, which the release run at
-884f48c no longer has), among them DRC, routing (no violation),
-clocks, electrical, hold at every corner and mode, LVS, power and IR drop,
-bench, gate-level simulation, coverage, mutants and equivalence. Of the own
-checks, two fail: the `core_clk` port-register spread (60.3 ps against the
-plan's 60 ps) and the bad case of the four-state reset check; of the
-hand-off checks, the timing views miss on two ports. The target's
-own sign-off call did not run (see below), so the sign-off runs were made by
-hand on that build. The record of the run is `runs/r10_closure_build.rst`, and
-every miss is a row of `signoff/pending`.
+The block is signed off at commit 58e8838. Run R11 built it there with
+`make signoff NUM_CORES=10 SIGNOFF_ARGS=--record` from an empty build folder
+on a clean checkout, without a stop, and its sign-off call gave
+`SIGNOFF PASS barometer_uge: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record`. Every own check of the target passed. R11's databases
+are bit for bit those of R10 up to the routed one, and the timing ECO on it
+(`make eco`, Vt swaps only, no wire moved) took setup at SS from -5.1 to
++8.7 ps and the `core_clk` port-register spread from 60.3 to 52.8 ps. The
+record is `runs/r11_eco_build.rst`.
+
+One hand-off check still misses. The timing views written from R11's build
+(the same as R10's) differ from the netlist by 13.9 ps on `grp_ready` and
+6.1 ps on `grp_last`, whose port buffers sit 131 and 138 um from their pins
+(`signoff/pending`). A placement trial that holds every port buffer at its pin
+(R12) has not been built through routing.
 
 ## Targets and results
 
-Figures from R10 (built at commit 3ca809e; its sign-off runs at 3ca809e and,
-with `--release`, at 884f48c on the same build).
+Figures from R11 (commit 58e8838), its sign-off run and the own checks of
+`make signoff`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Sweep throughput (`sweep_cycles`, LANES = 4) | at most 17,536 cycles | 17,468 | bench `test=workload` |
-| Setup at SS, 833 ps, extracted | met | -5.1 ps on 1 of 14,872 endpoints (lane partial product); TT +158 ps, FF +217 ps | sign-off slack |
-| Hold at SS, TT and FF, extracted | met | +5.6 ps (FF), +10.6 ps (TT), +19.1 ps (SS) | sign-off slack |
+| Setup at SS, 833 ps, extracted | met | +8.7 ps; TT +158 ps, FF +217 ps | sign-off slack |
+| Hold at SS, TT and FF, extracted | met | +5.6 ps (FF), +10.6 ps (TT), +17.1 ps (SS) | sign-off slack |
 | Slew, capacitance, fanout | Liberty limits | none over | sign-off electrical |
-| Port-register clock arrival (`core_clk`) | within 41.7 ps of the mean (sign-off); spread at most 60 ps (plan) | 38.7 ps from the mean; spread 60.3 ps at SS | sign-off clocks, `make check-clocks` |
+| Port-register clock arrival (`core_clk`) | within 41.7 ps of the mean (sign-off); spread at most 60 ps (plan) | 35.7 ps from the mean; spread 52.8 ps at SS, 55.2 ps at FF | sign-off clocks, `make check-clocks` |
 | Clock-pin slew at TT | at most 60 ps | 45.3 ps | sign-off clocks |
 | Routing | no overflow, no violation | no overflow (15.97% used), 0 violations | global route, sign-off routing |
 | DRC (kit deck) | no class beyond a stock block's | 0 (114 of 570 windows) | sign-off drc |
 | Static IR drop | at most 3% per rail | 0.78% (5.5 mV), 83.8 mW at TT on the workload | sign-off ir, power |
-| Scan shift, four-state reset run | every chain shifts; no control output unknown after reset | 8 of 8 chains (6,879 flops); final netlist passes (4 masks after 17,718 cycles), synthesized netlist passes | `make check-scan`, `make check-xcheck-final`, `make check-xcheck` |
+| Scan shift, four-state reset run | every chain shifts; no control output unknown after reset | 8 of 8 chains (6,879 flops); synthesized and final netlists pass (4 masks after 17,718 cycles) | `make check-scan`, `make check-xcheck`, `make check-xcheck-final` |
 | Bank address register to accumulator | at most 7 register stages | 7 | `make check-depth` |
-| SLVT share of cells | at most 28% | 10.8% of 60,212 cells | `make check-vt-share` |
+| SLVT share of cells | at most 28% | 10.9% of 60,212 cells | `make check-vt-share` |
 | Utilization of the L at start | 46% | 45.2% (A_std 7,655.8 um2, L 41,799.1 um2) | `make check-floorplan` |
 | Crossbar-region global-route usage | under 85% on every signal layer | at most 77.7% (M2) | `make check-xbar` |
 | Die area (frozen outline) | at most 56,015.2 um2 | 56,015.2 um2 | sign-off goals |
@@ -71,27 +73,25 @@ table and its derivation are in `doc/plan.rst`.
 
 ## What is open
 
-- Setup at SS misses by 5.1 ps on one lane partial-product endpoint (R10). The
-  timing ECO (`make eco`) now keeps the routed nets and routes only the
-  changed ones (5,269 guides for 433 nets in a test on R07's database), but
-  that test was stopped in the router's third pass after a pin of an
-  untouched net lost its access point, so `make final` does not take it.
-- The `core_clk` port registers spread over 60.3 ps at SS, against the plan's
-  60 ps (sign-off's 41.7 ps from the mean passes at 38.7 ps). The delay stages
-  for early leaves are sized at 18 ps a stage and overshoot on some bank
-  registers.
-- The bad case of `make check-xcheck` fails on its own baseline: plain Yosys
-  synthesis of the unchanged RTL leaves `fb_tready` unknown from cycle 140
-  after reset, while the flow's netlist passes. The cause is not found.
-- `make signoff` passed `--release` and `--record` to one signoff run, which
-  the command refuses, and a space in `SIGNOFF_ARGS` reached the stage hashes
-  (the Makefile now drops those words); the build itself was not touched from
-  the clock tree on, but the sign-off runs were made by hand. One `make
-  signoff` that ends in its own sign-off call has not been run since.
-- The timing views of R10 match the netlist within 5 ps at every port group
-  but `grp_ready` (13.9 ps at SS) and `grp_last` (6.1 ps at FF), whose port
-  buffers sit far from their pins (`make check-handoff`, `runs/r10_handoff.txt`).
-  The LEF of the L and the resolved SDCs pass their checks.
+- The timing views of R10 and R11 match the netlist within 5 ps at every port
+  group but `grp_ready` (13.9 ps at SS, 10.5 ps at FF) and `grp_last` (6.1 ps
+  at FF), whose port buffers the global placer pulled 131 and 138 um from
+  their pins towards their loads (`make check-handoff`, `runs/r10_handoff.txt`).
+  The LEF of the L and the resolved SDCs pass their checks. Flat timing with
+  the netlist and SPEF stays the reference for those two ports. Holding the
+  port buffers at their pins after global placement changes the layout: the
+  trial R12 kept every port cell within 9.3 um at placement, with setup
+  -2.7 ps there against R10's -1.1 ps, and was not built further
+  (`runs/r12_port_buffer_trial.rst`).
+- The timing ECO with new cells and an incremental detailed route (`make
+  eco-route`) is not on the path to `final`: its one test on R07's database
+  was stopped in the router's third pass, after a pin of an untouched net lost
+  its access point. Hold misses after routing would need it.
+- The four-state reset check depends on how synthesis maps reset logic.
+  Plain Yosys merged the zero-fill reset of `fill_address_q[6]` into
+  NOR(q, ~q), which the gates resolve and the simulation does not, so the bad
+  case now synthesizes with the flow's own steps. A future netlist could show
+  the same artefact.
 - Two mutants survive. No input that the interface note allows shows them:
   consecutive vectors never share a tone index, and a core reset shorter than
   its 16-cycle minimum is outside the specification.
@@ -101,17 +101,13 @@ table and its derivation are in `doc/plan.rst`.
 
 ## Release 1.0
 
-Release 1.0 is commit 884f48c: the RTL, constraints and flow of R10 (3ca809e;
-the commits between change the timing ECO, the hand-off scripts, the
-documents and the pending rows, none of which the build reads), the hand-off
-views that `make handoff` wrote from R10's build at that commit (GDS, LEF of
-the L, late and early timing views at SS and FF, netlist, SPEF, SDC per mode
-and corner), and the records in `runs/`. `signoff run
-signoff/barometer_uge.toml --release` on R10's build at 884f48c gave
+Release 1.0 is commit 884f48c: the RTL, constraints and flow of R10 (3ca809e),
+the hand-off views that `make handoff` wrote from R10's build at that commit
+(GDS, LEF of the L, late and early timing views at SS and FF, netlist, SPEF,
+SDC per mode and corner), and the records in `runs/`. Its `--release` run gave
 `SIGNOFF FAIL barometer_uge (not signed off): 28 passed; failed: slack`
-(`runs/r10_release.txt`). 1.0 is not signed off; its open items are listed
-above, the release bar's one failure being the 5.1 ps setup miss. Later
-commits hold only the records of that release.
+(`runs/r10_release.txt`), the 5.1 ps setup miss that R11's ECO has since
+closed. 1.0 is not signed off.
 
 ## Tools
 
@@ -141,8 +137,8 @@ bad input: `check-floorplan` (outline, keep-outs, pin sides, macros,
 utilization), `check-xbar`, `check-depth`, `check-vt-share`, `check-xcheck`
 and `check-xcheck-final` (four-state reset runs on the synthesized and the
 final netlist), `check-scan` (shift through every chain of the final netlist)
-and `check-clocks` (insertion delay and port-register spread per clock,
-corner and mode). The constraints set no clock-path slew limit, so there is
+`check-clocks` (insertion delay and port-register spread per clock,
+corner and mode) and `check-eco` (the ECO's swap and wire checks). The constraints set no clock-path slew limit, so there is
 no clock-slew script.
 
 Documents: `doc/plan.rst` (the specification with floorplan, clocking and
