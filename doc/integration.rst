@@ -32,17 +32,17 @@ The LEF is the flow's abstract with its obstructions cut to the L, two
 rectangles a layer, so the notch is free on every layer. It has no OVERLAP
 layer, because the ASAP7 technology LEF does not define one. We check it with
 a stand-in cell that fills the notch on M1 to M9 and the device layers, and
-with the pin sides. On run R10's views no shape of the block touches the
+with the pin sides. On run R11's views (release 1.1) no shape of the block touches the
 stand-in, while the flow's own abstract overlaps it with 20 shapes, and the
 pins lie 80 on the west edge, 19 on the notch's inner edges and 104 on the
-south edge (``runs/r10_handoff.txt``).
+south edge (``runs/r11_checks.txt``, as for R10 in ``runs/r10_handoff.txt``).
 
 The block's constraints count the port budgets from the propagated clock at a
 reference register, which only a timer that holds the netlist can follow. Each
 resolved SDC carries that register's clock arrival at its corner in every port
 delay, so it reads in any timing tool, and at a top that holds only the timing
 view. Read back in a fresh session against the Tcl constraints, all 30,124
-setup and hold slacks of R10 agree within 0.001 ps in both modes at both
+setup and hold slacks of R11 agree within 0.001 ps in both modes at both
 corners.
 
 The timing views are written one corner a session from the resolved
@@ -53,7 +53,7 @@ max and the early view for min and derates neither. No input arc holds a
 driver delay: the clock and data inputs are characterized at the transition
 that the constraints' BUFx2 gives, and the top's own driver comes on top. We
 compare each view port by port with the netlist under the same constraints,
-on a top that holds one instance of the view. On R10's views every port
+on a top that holds one instance of the view. On R11's views every port
 group agrees within 5 ps except two: ``grp_ready`` (13.9 ps at SS, 10.5 ps
 at FF) and ``grp_last`` (6.1 ps at FF), whose port buffers sit far from their
 pins, so that the wire between them, which a Liberty pin lumps into one

@@ -174,3 +174,13 @@ check-handoff`` ran on the same build at commit 7771412. The views repeat R10's
 misses exactly (``grp_ready`` 13.9 ps at SS and 10.5 ps at FF, ``grp_last``
 6.1 ps at FF), since the layout is R10's. The cause and a placement trial of
 the fix are in the R12 record.
+
+Release run
+-----------
+
+At commit 7771412, which adds R11's row to ``runs/signoff.csv``, ``signoff run
+signoff/barometer_uge.toml -j 6 -D flow=build/flow --release --out
+build/signoff/release`` on R11's build gave ``SIGNOFF PASS barometer_uge: 29
+passed; not applicable: frozen, antenna, rebuilt, levels, faults``, the record
+check comparing 16 figures (``runs/r11_release.txt``). That commit with the
+views of ``make handoff`` is release 1.1.

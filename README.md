@@ -99,6 +99,19 @@ table and its derivation are in `doc/plan.rst`.
   involves it is an estimate. Its read data is unknown in test mode.
 - The DRC deck ran on 114 of the die's 570 windows, as the command draws them.
 
+## Release 1.1
+
+Release 1.1 is commit 7771412: the RTL, constraints and flow of R11
+(58e8838; the commit between adds only R11's row to `runs/signoff.csv`), the
+hand-off views that `make handoff` wrote from R11's build at that commit (GDS,
+LEF of the L, late and early timing views at SS and FF, netlist, SPEF, SDC per
+mode and corner), and the records in `runs/`. `signoff run
+signoff/barometer_uge.toml --release` on R11's build at 7771412 gave
+`SIGNOFF PASS barometer_uge: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults` (`runs/r11_release.txt`). Release 1.1 is signed off.
+Its timing views keep the two port misses above, so the top times `grp_ready`
+and `grp_last` flat. Later commits hold only the records of that release.
+
 ## Release 1.0
 
 Release 1.0 is commit 884f48c: the RTL, constraints and flow of R10 (3ca809e),
@@ -107,7 +120,7 @@ the hand-off views that `make handoff` wrote from R10's build at that commit
 SDC per mode and corner), and the records in `runs/`. Its `--release` run gave
 `SIGNOFF FAIL barometer_uge (not signed off): 28 passed; failed: slack`
 (`runs/r10_release.txt`), the 5.1 ps setup miss that R11's ECO has since
-closed. 1.0 is not signed off.
+closed. 1.0 is not signed off, and 1.1 replaces it.
 
 ## Tools
 
