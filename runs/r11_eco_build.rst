@@ -21,7 +21,7 @@ stages for early leaves that the R10 record suspected::
 Leaves ``clkbuf_leaf_64`` and ``clkbuf_leaf_65`` hang at the far end of the
 42 fF branch net of ``clkbuf_4_15__f`` and take 64 to 71 ps from that net to
 their outputs, against about 37 ps for the other leaves. The tree builder does
-not balance them. Taking one such leaf to SLVT saves 7.5 ps at SS on its
+not balance them. Taking one such leaf to SLVT saves about 7.5 ps at SS on its
 sinks, measured on R10's final database with its SPEF.
 
 The ECO
@@ -37,9 +37,9 @@ takes ``5_4_eco.odb`` as ``5_route.odb``:
   again after each round.
 - ``flow/scripts/eco_vt.tcl``, at both corners: the worst setup path at SS
   takes SLVT on each of its data cells, one path a round, until setup is at
-  ``ECO_SETUP_MARGIN`` (5 ps). A round is given back if any corner's worst
-  hold falls under 2 ps, or under its value before if that is lower. Clock
-  cells are left alone.
+  ``ECO_SETUP_MARGIN`` (5 ps). A round that takes any corner's worst hold
+  under 2 ps, or under its value before if that is lower, gives its
+  flip-flops back first and then the rest. Clock cells are left alone.
 - Each script checks that every swapped cell keeps its outline and pins and
   that every net keeps its wire, and the setup step fails if a corner ends
   worse than it started. ``make check-eco`` shows both checks failing on a
