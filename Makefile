@@ -225,6 +225,18 @@ check-floorplan: global-place
 	MAX_ROUTING_LAYER=$$($(ORFS) print-MAX_ROUTING_LAYER | sed -n 's/^MAX_ROUTING_LAYER: *//p') \
 	FLOW_DIR=$(CURDIR)/flow \
 	$(CHECK_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(CHECKS)/check_floorplan.log
+	CHECK_ODB=$(RESULTS)/3_3_place_gp.odb FLOW_DIR=$(CURDIR)/flow PORT_STAGE=placed \
+	$(CHECK_RUN) scripts/check_port_cells.tcl 2>&1 | tee $(CHECKS)/check_port_cells_gp.log
+
+# Port cells after placement repair and on the final database; the clock ports
+# are measured on the final database only, after their trees exist.
+.PHONY: check-ports
+check-ports: final
+	@mkdir -p $(CHECKS)
+	CHECK_ODB=$(RESULTS)/3_place.odb FLOW_DIR=$(CURDIR)/flow PORT_STAGE=placed \
+	$(CHECK_RUN) scripts/check_port_cells.tcl 2>&1 | tee $(CHECKS)/check_port_cells_place.log
+	CHECK_ODB=$(RESULTS)/6_final.odb FLOW_DIR=$(CURDIR)/flow PORT_STAGE=final \
+	$(CHECK_RUN) scripts/check_port_cells.tcl 2>&1 | tee $(CHECKS)/check_port_cells_final.log
 
 .PHONY: check-xbar
 check-xbar: global-route
@@ -333,6 +345,14 @@ check-own-bad: global-place
 	fi; \
 	grep "^FAIL" $(BAD)/check_xbar_usage.log; \
 	grep -q "^FAIL  M4" $(BAD)/check_xbar_usage.log
+	GOOD_ODB=$(RESULTS)/3_3_place_gp.odb BAD_ODB=$(BAD)/port_cell_far.odb \
+	$(CHECK_RUN) tests/cases/port_cell_far.tcl >$(BAD)/port_cell_far.log 2>&1
+	@if CHECK_ODB=$(BAD)/port_cell_far.odb FLOW_DIR=$(CURDIR)/flow PORT_STAGE=placed \
+	  $(CHECK_RUN) scripts/check_port_cells.tcl >$(BAD)/check_port_cells.log 2>&1; then \
+	  echo "check_port_cells.tcl passed a port buffer 120 um from its pin"; exit 1; \
+	fi; \
+	grep "^FAIL" $(BAD)/check_port_cells.log; \
+	grep -q "^FAIL  port cells masks .*grp_ready" $(BAD)/check_port_cells.log
 
 # UNIT PICTURES
 # Placed cells coloured by unit, with the SRAMs, the notch and the clock tree, for
@@ -379,7 +399,7 @@ ci:
 # Rebuilds from an empty flow folder to GDS, then runs the signoff command and
 # the project's own checks. Every step runs, and any failure fails the target,
 # an open sign-off item too: only SIGNOFF PASS passes.
-OWN_CHECKS ?= check-floorplan check-xbar check-depth check-vt-share check-xcheck \
+OWN_CHECKS ?= check-floorplan check-ports check-xbar check-depth check-vt-share check-xcheck \
               check-xcheck-final check-scan check-clocks check-eco
 
 .PHONY: signoff

@@ -362,5 +362,9 @@ puts [format "post_cts: %d port registers at %.1f ps mean, %d leaves delayed" [l
 source $::env(REPAIR_SDC_FILE)
 estimate_parasitics -placement
 repair_timing_helper
+# Hold repair can put a buffer between an input pin and its port buffer; it goes
+# back to the pin like the port buffers after global placement (see port_cells.tcl).
+source $::env(FLOW_DIR)/scripts/port_cells.tcl
+uge::hold_port_cells cts
 detailed_placement
 check_placement -verbose

@@ -10,6 +10,12 @@ set scan_stitch $::env(FLOW_DIR)/scripts/scan_stitch.tcl
 source $scan_stitch
 source $::env(FLOW_DIR)/scripts/scan_enable_tree.tcl
 
+# PORT CELLS
+# Port buffers, and the scan-enable tree's root on scan_en, go back to their pins
+# (see port_cells.tcl); detailed placement legalizes them.
+source $::env(FLOW_DIR)/scripts/port_cells.tcl
+uge::hold_port_cells global_place
+
 set failures {}
 
 # SUPPLY CONNECTIONS

@@ -1,0 +1,74 @@
+# PORT CELLS AT THEIR PINS
+# The flow puts a buffer on every signal port before global placement, and the
+# placer then pulls it towards its loads: R10 left the grp_ready and grp_last
+# buffers 131 and 138 um inside the block. The wire between pin and buffer is then
+# inside the block, where a Liberty pin of the hand-off views can only lump it
+# into one capacitance, so the views miss the flat timing at that port. The cell
+# on each port net is therefore put back at its pin after global placement and
+# again after the clock-tree stage's timing repair, which can insert a hold
+# buffer on an input; detailed placement then legalizes it beside the pin, and
+# the long wire is on the buffer's far side, where the views time it.
+#
+# A port net here is a signal net with one port and one cell pin. The clock ports
+# drive their tree's root buffer the same way and are included. Nets with more
+# than one cell pin have no port buffer and are reported, not moved.
+
+namespace eval uge {
+  variable port_cell_limit 10.0          ;# um, pin centre to cell origin, Manhattan
+}
+
+# Centre of a port's first pin, in database units.
+proc uge::pin_centre {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# One entry per signal port: port name, net, the cells on the net and the
+# farthest one's distance in um.
+proc uge::port_cells {} {
+  set block [ord::get_db_block]
+  set scale [expr {double([$block getDbUnitsPerMicron])}]
+  set entries {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      lappend entries [list [$bterm getName] NULL {} 0.0]
+      continue
+    }
+    lassign [pin_centre $bterm] pin_x pin_y
+    set cells {}
+    set farthest 0.0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lassign [$inst getLocation] x y
+      set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / $scale}]
+      lappend cells [list $inst $distance]
+      set farthest [expr {max($farthest, $distance)}]
+    }
+    lappend entries [list [$bterm getName] $net $cells $farthest]
+  }
+  return $entries
+}
+
+# Moves the one cell of each single-cell port net that lies beyond the limit to
+# its pin, unplaced cells and macros excepted. Returns the number moved.
+proc uge::hold_port_cells {stage} {
+  variable port_cell_limit
+  set block [ord::get_db_block]
+  set scale [expr {double([$block getDbUnitsPerMicron])}]
+  set moved 0
+  foreach entry [port_cells] {
+    lassign $entry name net cells farthest
+    if {[llength $cells] != 1 || $farthest < $port_cell_limit} continue
+    set inst [lindex $cells 0 0]
+    if {[[$inst getMaster] getType] eq "BLOCK" || [$inst getPlacementStatus] ni {PLACED SUGGESTED}} continue
+    lassign [pin_centre [$block findBTerm $name]] pin_x pin_y
+    $inst setLocation $pin_x $pin_y
+    incr moved
+    puts [format "port_cells %s: %s %s moved %.1f um to its pin" $stage $name \
+      [[$inst getMaster] getName] $farthest]
+  }
+  puts "port_cells $stage: $moved port cells moved to their pins"
+  return $moved
+}
