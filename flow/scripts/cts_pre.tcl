@@ -19,31 +19,3 @@ foreach inst [[ord::get_db_block] getInsts] {
   $clock_pin disconnect
 }
 puts "cts_pre: [dict size $sram_clock_nets] SRAM clock pins taken off the tree"
-
-# CLOCK PORT BUFFERS
-# Each clock port drives its tree through a buffer at its pin, as every other port
-# does (see port_cells.tcl). Without it the tree builder puts its root buffer at the
-# tree's centre, and R11 left core_clk's root 91 um and hclk's 35 um from their pins,
-# on a wire that the hand-off views lump into the pin's capacitance. The buffer's
-# output keeps the clock net with its name and loads, so the tree is built on it.
-source $::env(FLOW_DIR)/scripts/port_cells.tcl
-set block [ord::get_db_block]
-set clock_port_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
-foreach port {core_clk hclk} {
-  set bterm [$block findBTerm $port]
-  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-    error "cts_pre: clock port $port has no net"
-  }
-  set net [$bterm getNet]
-  set port_net [odb::dbNet_create $block ${port}_port]
-  $port_net setSigType [$net getSigType]
-  $bterm disconnect
-  $bterm connect $port_net
-  set buffer [odb::dbInst_create $block $clock_port_master clock_port_buffer_$port]
-  [$buffer findITerm A] connect $port_net
-  [$buffer findITerm Y] connect $net
-  lassign [uge::pin_centre $bterm] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts "cts_pre: $port drives its tree through [$buffer getName] at its pin"
-}

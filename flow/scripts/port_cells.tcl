@@ -10,7 +10,7 @@
 # the long wire is on the buffer's far side, where the views time it.
 #
 # A port net here is a signal net with one port and one cell pin. The clock ports
-# get a buffer at their pin before the tree is built (cts_pre.tcl). Nets with more
+# drive their tree's root buffer the same way and are included. Nets with more
 # than one cell pin have no port buffer and are reported, not moved.
 
 namespace eval uge {
