@@ -271,7 +271,9 @@ edge, first estimate):
   reset pins.
 - Center: operand register, merge, ``pair_xbar``, lanes, and ``orth_norm`` and
   ``group_former`` near the inner corner of the notch, where the ``grp_`` pins
-  are.
+  are. The global placer puts those two in the lower middle instead, beside
+  the AHB register file whose settings they read (R10: the former's registers
+  around x 119, y 17 um); see the group-mask boundary below.
 - Upper arm: banks 0 to 3 standing, in two facing pairs with a 20 um channel
   each, flush with the north edge. Read data runs south down the channels.
 - East arm, below the notch: banks 4 to 7 standing, in two facing pairs, flush
@@ -288,6 +290,78 @@ The crossbar is the routing-limited part: 1,024 operand bits arrive from
 eight macros that cannot all sit near the center and fan into 512 lane-input
 bits. Starting utilization is held at 46% for it, and the crossbar region's
 global-route usage must stay under 85% on every signal layer.
+
+Port cells and the group-mask boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow puts a buffer on every signal port before global placement, and the
+global placer then pulls each buffer towards its loads. R10 and R11 left the
+buffers of ``grp_last``, ``grp_ready`` and ``grp_mask[15]`` 131 to 139 um
+inside the block, ``test_mode``'s 84 um and ten feedback and AHB inputs 20 to
+49 um. The wire between pin and buffer is then inside the block, where a
+Liberty pin of the hand-off views can only lump it into one capacitance, and
+the views missed flat timing by 13.9 ps on ``grp_ready`` and 6.1 ps on
+``grp_last`` (R11, ``make check-handoff``).
+
+The rule is therefore that every cell on a port net lies within 10 um of its
+pin (Manhattan distance from the pin's centre to the cell's origin), for every
+port group (``flow/scripts/port_cells.tcl``):
+
+- After global placement, the cell of each single-cell port net that lies
+  farther goes back to its pin, and detailed placement legalizes it beside the
+  pin. The long wire is then on the buffer's far side, inside the arcs of the
+  views.
+- The clock-tree stage's timing repair can put a hold buffer between an input
+  pin and its port buffer, so the rule runs again after it.
+- The clock ports are the exception. The tree builder places each root
+  buffer at its tree's centre, and R11's ``core_clk`` root was 91 um from its
+  pin (``hclk``'s 35 um). A BUFx16f at each clock pin before the tree was
+  built was tried (R13a): the tree builder then built a different tree, with
+  the latest ``core_clk`` port register at 478.6 ps at SS at the clock-tree
+  stage against R11's 387.8 ps, over the 400 ps insertion-delay target, so
+  the change was taken back before routing. The check reports the clock
+  ports' distances as a known miss. The views of R11 matched flat timing on
+  both clock ports.
+- ``scripts/check_port_cells.tcl`` measures the rule by port group. CI runs it
+  on the global placement, and ``make check-ports`` on the placed database
+  after repair and on the final one. Before the trees exist the two clock
+  ports drive their registers directly and are listed, not measured. On
+  R11's global placement it fails four groups (``grp_last`` 139.1 um), and on
+  R11's final database five; on R13's global placement it passes.
+
+The group-mask link keeps the placement that the global placer finds for the
+group former. Its boundary paths at placement, SS, placement parasitics
+(R13, the same figures as the trial R12):
+
+- The outputs come from registers and have 260 ps or more of their 508 ps
+  (``grp_last`` 247.6 ps from the clock edge, ``grp_valid`` 242.7 ps), so
+  the long wire from the registers to the buffers at the pins costs the
+  outputs nothing that matters.
+- ``grp_ready`` is the tight one: it reaches the pass sequencer's state
+  register through ``sweep_done`` (``grp_valid`` and ``grp_ready`` and
+  ``grp_last`` end the sweep in the cycle that takes its last mask) and ten
+  levels of logic. Of its 508 ps, the buffer at the pin and the 130 um of
+  wire behind it (23.7 fF) take 39.5 ps, and the logic 439 ps, with 0.9 ps to
+  spare at placement. Its end is in the pass sequencer, which stays by the
+  bank channels for its own 200 um to the bank address registers (stage 0), so
+  no place for the group former shortens this path: the wire would only move
+  from before the former's logic to after it.
+
+A placement region for the group former at the notch corner was tried with
+the global placer's region support: the former's registers and their logic
+cone (836 cells, 102.7 um2) in a 36 x 36 um region beside the inner corner.
+The placer counted the whole die's fixed area (macros, tap cells and
+blockages, 18,406.7 um2) against the region's 1,275 um2, set its target
+density negative and diverged at its first iteration (GPL-0304), for an
+inclusive region and for a suggested one alike. A region by the corner is
+therefore not used.
+
+So the long wire stays on the ``grp_ready`` input path and is not moved onto a
+register-to-register path. The routed timing and the timing ECO decide
+whether that holds (the figures of R13 are in ``runs/``). If they do not, the
+structural fix is in the RTL: a registered ready with a two-entry skid buffer
+at the link, which leaves ``grp_ready`` one register and a multiplexer and puts
+the long wire between registers.
 
 Power grid
 ----------

@@ -5,8 +5,12 @@
 # (Manhattan distance from the pin's centre to the cell's origin), so that the wire
 # a Liberty pin of the hand-off views lumps into one capacitance stays short. At
 # PORT_STAGE=placed the clock trees are not built and a clock port still drives its
-# registers directly; those two nets are listed and not measured. Ports whose net
-# has no cell are listed by name. Exits 1 on a failure or when it cannot read its input.
+# registers directly; those two nets are listed and not measured. At
+# PORT_STAGE=final the clock ports' first cells (the tree's root and an SRAM clock
+# chain) are measured and reported as a known miss, not failed: the flow keeps them
+# where the tree builder puts them (see flow/scripts/port_cells.tcl for why).
+# Ports whose net has no cell are listed by name. Exits 1 on a failure or when it
+# cannot read its input.
 set failures 0
 
 proc item {name ok detail} {
@@ -99,6 +103,11 @@ dict for {group patterns} $groups {
   set far [dict get $over $group]
   if {[dict get $counts $group] == 0} {
     item "port cells $group" [expr {$group eq "clocks" && $stage eq "placed"}] "no port measured"
+    continue
+  }
+  if {$group eq "clocks" && [llength $far] > 0} {
+    puts [format "MISS  %-26s %d ports, farthest %.1f um (%s, %s), limit %.1f um, not held: %s" \
+      "port cells $group" [dict get $counts $group] $distance $name $master $limit [join $far {, }]]
     continue
   }
   item "port cells $group" [expr {[llength $far] == 0}] [format "%d ports, farthest %.1f um (%s, %s), limit %.1f um%s" \

@@ -9,9 +9,14 @@
 # buffer on an input; detailed placement then legalizes it beside the pin, and
 # the long wire is on the buffer's far side, where the views time it.
 #
-# A port net here is a signal net with one port and one cell pin. The clock ports
-# drive their tree's root buffer the same way and are included. Nets with more
-# than one cell pin have no port buffer and are reported, not moved.
+# A port net here is a signal net with one port and one cell pin. Nets with more
+# than one cell pin have no port buffer and are reported, not moved: before the
+# clock trees exist the two clock ports drive their registers directly, and after
+# it their first cells are the tree's root and an SRAM clock chain. The clock
+# ports keep those where the tree builder and post_cts.tcl put them. A buffer at
+# each clock pin was tried (run R13a): the tree builder then built a different
+# tree with 91 ps more insertion delay at SS (latest port register 478.6 ps
+# against 387.8 ps at the clock-tree stage, plan at most 400 ps).
 
 namespace eval uge {
   variable port_cell_limit 10.0          ;# um, pin centre to cell origin, Manhattan
