@@ -102,7 +102,11 @@ dict for {group patterns} $groups {
   lassign [dict get $worst $group] distance name master
   set far [dict get $over $group]
   if {[dict get $counts $group] == 0} {
-    item "port cells $group" [expr {$group eq "clocks" && $stage eq "placed"}] "no port measured"
+    if {$group eq "clocks" && $stage eq "placed"} {
+      puts [format "SKIP  %-26s not measured before the clock trees exist" "port cells $group"]
+    } else {
+      item "port cells $group" 0 "no port measured"
+    }
     continue
   }
   if {$group eq "clocks" && [llength $far] > 0} {
