@@ -4,7 +4,7 @@ Barometer-UGE design review
 The plan was reviewed by reading, against the requirements, before the RTL
 was written. The reviewers worked concrete cases through the plan and
 reported only faults that they could show. A second reading added DR16 to
-DR18, and the sign-off run of the routed R07 design added DR19 to DR22. This table keeps each finding, the fix now in the design, and the test
+DR18, the sign-off run of the routed R07 design added DR19 to DR22, and the hand-off check of R11's views DR23. This table keeps each finding, the fix now in the design, and the test
 or run that covers it. Bench runs are named by their plusargs (for example
 ``test=resets``), and the checks inside a run print ``CHECK`` lines that carry
 the finding's ID.
@@ -81,4 +81,10 @@ DR22  serious  The power grid's M5-to-M8 via stacks leave     The grid's connect
                M6 and M7 pads as tall as the 1.6 um M8        its layer's width rules.
                straps, which break M6's maximum width and
                the V7 enclosure rule (R07).
+DR23  serious  The placer pulls each port buffer towards its  Every cell on a port net goes back to its pin  ``make check-ports`` (placed and final
+               loads: ``grp_ready``'s and ``grp_last``'s sat  after global placement and after the clock-    databases) and the port-cell check in CI,
+               131 and 138 um from their pins (R10, R11), so  tree stage's repair, within 10 um; the clock   each failing on a buffer moved 120 um from
+               the hand-off views lump that wire into the     ports keep the tree builder's root (a buffer   its pin; ``make check-handoff`` of R13
+               pin's capacitance and miss flat timing by      at the pin added 91 ps of insertion delay in   (every port group within 1.3 ps).
+               13.9 ps at SS and 6.1 ps at FF.                R13a).
 ===== ======== ============================================== ============================================== ============================================

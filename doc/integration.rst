@@ -32,17 +32,17 @@ The LEF is the flow's abstract with its obstructions cut to the L, two
 rectangles a layer, so the notch is free on every layer. It has no OVERLAP
 layer, because the ASAP7 technology LEF does not define one. We check it with
 a stand-in cell that fills the notch on M1 to M9 and the device layers, and
-with the pin sides. On run R11's views (release 1.1) no shape of the block touches the
+with the pin sides. On run R13's views (release 1.2) no shape of the block touches the
 stand-in, while the flow's own abstract overlaps it with 20 shapes, and the
 pins lie 80 on the west edge, 19 on the notch's inner edges and 104 on the
-south edge (``runs/r11_checks.txt``, as for R10 in ``runs/r10_handoff.txt``).
+south edge (``runs/r13_checks.txt``, as for R11 in ``runs/r11_checks.txt``).
 
 The block's constraints count the port budgets from the propagated clock at a
 reference register, which only a timer that holds the netlist can follow. Each
 resolved SDC carries that register's clock arrival at its corner in every port
 delay, so it reads in any timing tool, and at a top that holds only the timing
 view. Read back in a fresh session against the Tcl constraints, all 30,124
-setup and hold slacks of R11 agree within 0.001 ps in both modes at both
+setup and hold slacks of R13 agree within 0.002 ps in both modes at both
 corners.
 
 The timing views are written one corner a session from the resolved
@@ -53,13 +53,19 @@ max and the early view for min and derates neither. No input arc holds a
 driver delay: the clock and data inputs are characterized at the transition
 that the constraints' BUFx2 gives, and the top's own driver comes on top. We
 compare each view port by port with the netlist under the same constraints,
-on a top that holds one instance of the view. On R11's views every port
-group agrees within 5 ps except two: ``grp_ready`` (13.9 ps at SS, 10.5 ps
-at FF) and ``grp_last`` (6.1 ps at FF), whose port buffers sit far from their
-pins, so that the wire between them, which a Liberty pin lumps into one
-capacitance, shows.
-Flat timing at the top, with the netlist, the SPEF and the resolved
-constraints, stays the reference for those two ports.
+on a top that holds one instance of the view. On R13's views every port
+group agrees within 5 ps at both corners: the largest difference is 1.26 ps
+at SS (``grp_mask[11]``) and 0.88 ps at FF, and ``grp_ready`` agrees within
+0.97 ps. Each port's first cell sits within 10 um of its pin, so no long
+wire hides in a pin's capacitance. Release 1.1's views (R11) missed on
+``grp_ready`` by 13.9 ps at SS and 10.5 ps at FF and on ``grp_last`` by
+6.1 ps at FF, where the placer had left the port buffers 131 and 138 um from
+the pins; a top that still holds those views should time those two ports
+flat. The clock ports are the exception to the 10 um rule: each drives its
+tree's root buffer where the tree builder placed it (``core_clk`` 91 um and
+``hclk`` 35 um from the pin). The views give each clock its latency from the
+pin, but the hand-off check does not compare the clock ports with flat
+timing.
 
 Outline and pins
 ----------------
@@ -87,19 +93,19 @@ In scan shift mode both clocks run at 10 ns with ``scan_en`` and ``test_mode``
 at 1.
 
 Clock insertion delay from the clock port to the block's sinks, with the
-final extraction of run R11 (``make check-clocks``). The clock ports carry the
+final extraction of run R13 (``make check-clocks``). The clock ports carry the
 constraints' BUFx2 driving cell, which the timing views leave out:
 
 ============ ======= ============================ ==========================
 Clock        Corner  All sinks (min, mean, max)   Port registers, spread
 ============ ======= ============================ ==========================
-``core_clk`` SS      289.1, 313.8, 342.5 ps       52.8 ps
-``hclk``     SS      196.8, 207.1, 215.1 ps       18.3 ps
-``core_clk`` FF      165.3, 185.4, 221.1 ps       55.2 ps
-``hclk``     FF      110.1, 120.6, 125.4 ps       15.3 ps
+``core_clk`` SS      284.7, 314.9, 343.6 ps       51.2 ps
+``hclk``     SS      199.2, 207.8, 217.4 ps       18.3 ps
+``core_clk`` FF      165.9, 186.4, 217.8 ps       51.1 ps
+``hclk``     FF      111.4, 120.6, 126.8 ps       15.4 ps
 ============ ======= ============================ ==========================
 
-The SRAM clock pins arrive 289.1 to 334.2 ps at SS, about the register mean,
+The SRAM clock pins arrive 284.7 to 324.7 ps at SS, about the register mean,
 on buffer chains of their own. The port budgets of the block's constraints
 count from the mean arrival at its registers, so the top's clock tree should
 deliver each clock to the block's clock port with the top's own mean register
@@ -135,12 +141,21 @@ other        20% of the period       their own clock
 Every output comes from a register and no input reaches an output through
 logic, so the block adds no combinational path to the top.
 
+On the group-mask link, run R13 (release 1.2) keeps these margins inside the
+block, with the extracted layout and the 300 ps budget taken at the ports:
+``grp_ready`` +76.3 ps of setup at SS (+244.4 ps at FF) and +49.8 ps of hold
+at SS (+40.2 ps at FF); the outputs +237.8 ps of setup at SS (``grp_last``)
+and +82.4 ps of hold at FF (``grp_mask``). ``grp_ready`` reaches the group
+former's slot registers and, through the end of a sweep, the pass
+sequencer's state, so it is the one input of the link that the block times
+through logic; the views carry that path as the pin's setup and hold arcs.
+
 Power
 -----
 
 Each SRAM is taken as 4 mW at full read rate for the IR analysis. The block
-draws 83.8 mW at TT on the sign-off workload, 60.8 mW of it in the SRAMs
-(runs R10 and R11, an estimate, see below), and its static drop is 0.78% (5.5 mV) fed
+draws 83.7 mW at TT on the sign-off workload, 60.7 mW of it in the SRAMs
+(run R13, an estimate, see below), and its static drop is 0.76% (5.3 mV) fed
 at its M9 pins. That drop counts toward the chip's budget of 3% per rail, so
 the top keeps 2.2% for its own grid to the block's M9 straps. The supply pins
 are the M9 straps, a VDD and a VSS strap every 21.6 um, over M8 straps at

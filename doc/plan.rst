@@ -320,8 +320,8 @@ port group (``flow/scripts/port_cells.tcl``):
   the latest ``core_clk`` port register at 478.6 ps at SS at the clock-tree
   stage against R11's 387.8 ps, over the 400 ps insertion-delay target, so
   the change was taken back before routing. The check reports the clock
-  ports' distances as a known miss. The views of R11 matched flat timing on
-  both clock ports.
+  ports' distances as a known miss. The hand-off check compares no clock
+  port, so what that wire does to the views is not measured.
 - ``scripts/check_port_cells.tcl`` measures the rule by port group. CI runs it
   on the global placement, and ``make check-ports`` on the placed database
   after repair and on the final one. Before the trees exist the two clock

@@ -26,11 +26,14 @@ R09   3ca809e* global route +0.07     0.0        15.3 0        n/a   8,680      
 R10   3ca809e  GDS, signoff -5.1      -5.1       5.6  0        0     8,482       66,235  r10_closure_build.rst
 R11   58e8838  GDS, signoff +8.7      0.0        5.6  0        0     8,482       66,235  r11_eco_build.rst
 R12   58e8838* placement    -2.7      -2.9       9.6  n/a      n/a   7,914       60,364  r12_port_buffer_trial.rst
+R13a  fc56d52  clock tree   n/a       n/a        n/a  n/a      n/a   n/a         n/a     r13_port_cells_build.rst
+R13   9cb7a97  GDS, signoff +7.4      0.0        4.0  0        0     8,475       66,179  r13_port_cells_build.rst
 ===== ======== ============ ========= ========== ==== ======== ===== =========== ======= ===================================
 
 R08 and R09 (marked *) ran on the flow changes before they were committed in
 3ca809e, R09 without the last three that its record names. R12 (marked *)
-ran on 58e8838 with the uncommitted hook lines that its record gives. Area is the standard-cell area with taps (macros excluded), and for R01 the
+ran on 58e8838 with the uncommitted hook lines that its record gives. R13a, the clock-port buffers, was stopped in global routing after its clock tree
+went over the insertion-delay target, and gave no timing figures. Area is the standard-cell area with taps (macros excluded), and for R01 the
 synthesized standard-cell area. Cells are the placed instances without the
 macros, and for R01 the synthesized cells. R04r is the R04 database after the
 flow's post-placement setup repair.

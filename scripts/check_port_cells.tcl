@@ -89,7 +89,7 @@ foreach entry $entries {
   dict incr counts $group
   foreach cell $cells {
     lassign $cell inst distance
-    if {$distance > [lindex [dict get $worst $group] 0]} {
+    if {$distance >= [lindex [dict get $worst $group] 0]} {
       dict set worst $group [list $distance $name [[$inst getMaster] getName]]
     }
     if {$distance > $limit} {

@@ -7,55 +7,50 @@ of the 16 stations, and sends groups of up to four mutually orthogonal
 stations to the transmit beamformer as 16-bit masks. It is hardened flat in
 ASAP7 at 1.2 GHz with eight 256x128 SRAMs in an L-shaped outline.
 
-<img src="runs/img/final_small.png" width="440" alt="Routed layout of run R11"> <img src="runs/img/place_units_small.png" width="440" alt="Placement of run R10 by unit">
+<img src="runs/img/final_small.png" width="440" alt="Routed layout of run R13"> <img src="runs/img/place_units_small.png" width="440" alt="Placement of run R13 by unit">
 
-Left, the routed block of run R11 (the flow's own final picture, the same
-file as R10's); right, the
-placement of run R10 by unit (`make picture-place`), which R11 repeats
-exactly: the eight SRAMs in facing pairs in the upper and east arms, the
-lanes, crossbar and operand register, decompressor and bank writer in the
-lower part and the center, and the notch of the transmit beamformer empty at
-the upper right.
+Left, the routed block of run R13 (the flow's own final picture); right, the
+placement of run R13 by unit (`make picture-place`): the eight SRAMs in
+facing pairs in the upper and east arms, the lanes, crossbar and operand
+register, decompressor and bank writer in the lower part and the center, and
+the notch of the transmit beamformer empty at the upper right.
 
 ## Status
 
-The block is signed off at commit 58e8838. Run R11 built it there with
+The block is signed off at commit 9cb7a97. Run R13 built it there with
 `make signoff NUM_CORES=10 SIGNOFF_ARGS=--record` from an empty build folder
-on a clean checkout, without a stop, and its sign-off call gave
-`SIGNOFF PASS barometer_uge: 28 passed; not applicable: frozen, antenna,
-rebuilt, levels, faults, record`. Every own check of the target passed. R11's databases
-are bit for bit those of R10 up to the routed one, and the timing ECO on it
-(`make eco`, Vt swaps only, no wire moved) took setup at SS from -5.1 to
-+8.7 ps and the `core_clk` port-register spread from 60.3 to 52.8 ps. The
-record is `runs/r11_eco_build.rst`.
-
-One hand-off check still misses. The timing views written from R11's build
-(the same as R10's) differ from the netlist by 13.9 ps on `grp_ready` and
-6.1 ps on `grp_last`, whose port buffers sit 131 and 138 um from their pins
-(`signoff/pending`). A placement trial that holds every port buffer at its pin
-(R12) has not been built through routing.
+on a clean checkout, without a stop (21:21 to 00:46 UTC), and its sign-off
+call gave `SIGNOFF PASS barometer_uge: 28 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults, record`. Every own check of the target
+passed. R13 is the first build that holds every port cell within 10 um of its
+pin (the clock ports excepted, see below): the timing views that `make
+handoff` wrote from it match the netlist within 1.3 ps at every port group
+and both corners (`make check-handoff`), where R11's missed by 13.9 ps on
+`grp_ready`. The record is `runs/r13_port_cells_build.rst`.
 
 ## Targets and results
 
-Figures from R11 (commit 58e8838), its sign-off run and the own checks of
-`make signoff`.
+Figures from R13 (commit 9cb7a97), its sign-off run and the own checks of
+`make signoff`, and `make check-handoff` on the same build.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Sweep throughput (`sweep_cycles`, LANES = 4) | at most 17,536 cycles | 17,468 | bench `test=workload` |
-| Setup at SS, 833 ps, extracted | met | +8.7 ps; TT +158 ps, FF +217 ps | sign-off slack |
-| Hold at SS, TT and FF, extracted | met | +5.6 ps (FF), +10.6 ps (TT), +17.1 ps (SS) | sign-off slack |
+| Setup at SS, 833 ps, extracted | met | +7.4 ps; TT +153 ps, FF +213 ps | sign-off slack |
+| Hold at SS, TT and FF, extracted | met | +4.0 ps (FF), +8.2 ps (TT), +13.1 ps (SS) | sign-off slack |
 | Slew, capacitance, fanout | Liberty limits | none over | sign-off electrical |
-| Port-register clock arrival (`core_clk`) | within 41.7 ps of the mean (sign-off); spread at most 60 ps (plan) | 35.7 ps from the mean; spread 52.8 ps at SS, 55.2 ps at FF | sign-off clocks, `make check-clocks` |
-| Clock-pin slew at TT | at most 60 ps | 45.3 ps | sign-off clocks |
-| Routing | no overflow, no violation | no overflow (15.97% used), 0 violations | global route, sign-off routing |
+| Port-register clock arrival (`core_clk`) | within 41.7 ps of the mean (sign-off); spread at most 60 ps (plan) | 31.4 ps from the mean; spread 51.2 ps at SS, 51.1 ps at FF | sign-off clocks, `make check-clocks` |
+| Clock-pin slew at TT | at most 60 ps | 43.0 ps | sign-off clocks |
+| Port cells (plan) | within 10 um of their pin | at most 9.3 um placed, 8.2 um final; clock ports 91.2 um (open) | `make check-ports` |
+| Timing views against the netlist | within 5 ps at every port group | at most 1.26 ps (SS), 0.88 ps (FF) | `make check-handoff` |
+| Routing | no overflow, no violation | no overflow (15.80% used), 0 violations | global route, sign-off routing |
 | DRC (kit deck) | no class beyond a stock block's | 0 (114 of 570 windows) | sign-off drc |
-| Static IR drop | at most 3% per rail | 0.78% (5.5 mV), 83.8 mW at TT on the workload | sign-off ir, power |
+| Static IR drop | at most 3% per rail | 0.76% (5.3 mV), 83.7 mW at TT on the workload | sign-off ir, power |
 | Scan shift, four-state reset run | every chain shifts; no control output unknown after reset | 8 of 8 chains (6,879 flops); synthesized and final netlists pass (4 masks after 17,718 cycles) | `make check-scan`, `make check-xcheck`, `make check-xcheck-final` |
 | Bank address register to accumulator | at most 7 register stages | 7 | `make check-depth` |
-| SLVT share of cells | at most 28% | 10.9% of 60,212 cells | `make check-vt-share` |
+| SLVT share of cells | at most 28% | 11.0% of 60,156 cells | `make check-vt-share` |
 | Utilization of the L at start | 46% | 45.2% (A_std 7,655.8 um2, L 41,799.1 um2) | `make check-floorplan` |
-| Crossbar-region global-route usage | under 85% on every signal layer | at most 77.7% (M2) | `make check-xbar` |
+| Crossbar-region global-route usage | under 85% on every signal layer | at most 77.8% (M2) | `make check-xbar` |
 | Die area (frozen outline) | at most 56,015.2 um2 | 56,015.2 um2 | sign-off goals |
 | Cells at synthesis | about 50,000 (corrected to 54,000 at four lanes) | 55,010 (the sign-off size check counts 55,002) | synthesis |
 | Coverage | 90% of lines and branches | 98.9% lines, 98.1% branches | sign-off coverage |
@@ -73,16 +68,22 @@ table and its derivation are in `doc/plan.rst`.
 
 ## What is open
 
-- The timing views of R10 and R11 match the netlist within 5 ps at every port
-  group but `grp_ready` (13.9 ps at SS, 10.5 ps at FF) and `grp_last` (6.1 ps
-  at FF), whose port buffers the global placer pulled 131 and 138 um from
-  their pins towards their loads (`make check-handoff`, `runs/r10_handoff.txt`).
-  The LEF of the L and the resolved SDCs pass their checks. Flat timing with
-  the netlist and SPEF stays the reference for those two ports. Holding the
-  port buffers at their pins after global placement changes the layout: the
-  trial R12 kept every port cell within 9.3 um at placement, with setup
-  -2.7 ps there against R10's -1.1 ps, and was not built further
-  (`runs/r12_port_buffer_trial.rst`).
+- The clock ports keep their first cells where the tree builder puts them:
+  `core_clk`'s root buffer 91.2 um from its pin, an SRAM clock chain 31.4 um,
+  and `hclk`'s root 34.7 um (`make check-ports` reports them as a known miss;
+  `signoff/pending`). A buffer at each clock pin before the tree was built
+  (R13a) raised the latest `core_clk` register's insertion delay at SS from
+  387.8 to 478.6 ps at the clock-tree stage, over the plan's 400 ps, and was
+  taken back. The hand-off check compares no clock port, so what that wire
+  does to the views is not measured.
+- The group former stays where the global placer puts it, by the AHB
+  register file, not at the notch corner as the plan's first estimate had
+  it. A placement region at the corner could not be tried: the global
+  placer counted the die's 18,407 um2 of fixed area against the region and
+  diverged (GPL-0304). `grp_ready` meets its 300 ps budget with +76.3 ps at
+  SS on R13's layout (+0.9 ps at placement), with the long wire on the input
+  path rather than between registers; a registered ready with a skid buffer
+  would move it there and was not needed for timing.
 - The timing ECO with new cells and an incremental detailed route (`make
   eco-route`) is not on the path to `final`: its one test on R07's database
   was stopped in the router's third pass, after a pin of an untouched net lost
@@ -109,8 +110,9 @@ mode and corner), and the records in `runs/`. `signoff run
 signoff/barometer_uge.toml --release` on R11's build at 7771412 gave
 `SIGNOFF PASS barometer_uge: 29 passed; not applicable: frozen, antenna,
 rebuilt, levels, faults` (`runs/r11_release.txt`). Release 1.1 is signed off.
-Its timing views keep the two port misses above, so the top times `grp_ready`
-and `grp_last` flat. Later commits hold only the records of that release.
+Its timing views miss flat timing by 13.9 ps on `grp_ready` (10.5 ps at FF)
+and 6.1 ps on `grp_last` at FF, so a top that uses them times those two
+ports flat. Later commits hold only the records of that release.
 
 ## Release 1.0
 
@@ -133,7 +135,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, unit bench, `signoff` on the RTL and bench with coverage and mutants, the flow through global placement, the early sign-off run and the floorplan, depth and bad-input checks |
+| `make ci` | the test command: model self-test, unit bench and `signoff` on the RTL and bench with coverage and mutants on four cores, beside synthesis and global placement on the rest; then the early sign-off run and the floorplan, port-cell, depth and bad-input checks |
 | `make place` | synthesis, floorplan and placement into `build/flow/` |
 | `make final` | the flow to GDS (`6_final.gds`), each stage redone only when its inputs' content changes |
 | `make signoff` | a clean rebuild to GDS, then `make signoff-checks` |
@@ -147,7 +149,9 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 
 The own checks of `make signoff-checks`, each of which is shown to fail on a
 bad input: `check-floorplan` (outline, keep-outs, pin sides, macros,
-utilization), `check-xbar`, `check-depth`, `check-vt-share`, `check-xcheck`
+utilization, and the port cells on the global placement), `check-ports` (every
+cell on a port net within 10 um of its pin, on the placed and the final
+database), `check-xbar`, `check-depth`, `check-vt-share`, `check-xcheck`
 and `check-xcheck-final` (four-state reset runs on the synthesized and the
 final netlist), `check-scan` (shift through every chain of the final netlist)
 `check-clocks` (insertion delay and port-register spread per clock,
