@@ -208,3 +208,14 @@ R11's views missed on ``grp_ready`` by 13.9 ps at SS and 10.5 ps at FF and on
 are not compared (clocks and constants in ``func``). The LEF's notch stand-in,
 pin sides and supply pins and the SDC read-back (30,128 slacks per mode and
 corner, none differing) pass as for R11.
+
+Release run
+-----------
+
+At commit 74faeba, which adds R13's row to ``runs/signoff.csv``, these
+records and the pending list without the hand-off row, ``signoff run
+signoff/barometer_uge.toml -j 14 -D flow=build/flow --release --out
+build/signoff/release`` on R13's build gave ``SIGNOFF PASS barometer_uge: 29
+passed; not applicable: frozen, antenna, rebuilt, levels, faults``
+(``runs/r13_release.txt``). That commit with the views of ``make handoff`` is
+release 1.2.

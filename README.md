@@ -100,6 +100,19 @@ table and its derivation are in `doc/plan.rst`.
   involves it is an estimate. Its read data is unknown in test mode.
 - The DRC deck ran on 114 of the die's 570 windows, as the command draws them.
 
+## Release 1.2
+
+Release 1.2 is commit 74faeba: the RTL, constraints and flow of R13
+(9cb7a97; the commits between change only the records, the documents and
+the output of the port-cell check), the hand-off views that `make handoff`
+wrote from R13's build at 9cb7a97 (GDS, LEF of the L, late and early timing
+views at SS and FF, netlist, SPEF, SDC per mode and corner), and the records
+in `runs/`. `make check-handoff` passed on those views at every port group
+and both corners, each difference from the netlist within 1.3 ps.
+`signoff run signoff/barometer_uge.toml --release` on R13's build at 74faeba
+gave `SIGNOFF PASS barometer_uge: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults` (`runs/r13_release.txt`). Release 1.2 is signed off.
+
 ## Release 1.1
 
 Release 1.1 is commit 7771412: the RTL, constraints and flow of R11
@@ -109,10 +122,10 @@ LEF of the L, late and early timing views at SS and FF, netlist, SPEF, SDC per
 mode and corner), and the records in `runs/`. `signoff run
 signoff/barometer_uge.toml --release` on R11's build at 7771412 gave
 `SIGNOFF PASS barometer_uge: 29 passed; not applicable: frozen, antenna,
-rebuilt, levels, faults` (`runs/r11_release.txt`). Release 1.1 is signed off.
-Its timing views miss flat timing by 13.9 ps on `grp_ready` (10.5 ps at FF)
-and 6.1 ps on `grp_last` at FF, so a top that uses them times those two
-ports flat. Later commits hold only the records of that release.
+rebuilt, levels, faults` (`runs/r11_release.txt`). Release 1.1 is signed
+off and is the previous signed-off release; 1.2 replaces it. Its timing views
+miss flat timing by 13.9 ps on `grp_ready` (10.5 ps at FF) and 6.1 ps on
+`grp_last` at FF, so a top that still uses them times those two ports flat.
 
 ## Release 1.0
 
