@@ -357,11 +357,16 @@ inclusive region and for a suggested one alike. A region by the corner is
 therefore not used.
 
 So the long wire stays on the ``grp_ready`` input path and is not moved onto a
-register-to-register path. The routed timing and the timing ECO decide
-whether that holds (the figures of R13 are in ``runs/``). If they do not, the
-structural fix is in the RTL: a registered ready with a two-entry skid buffer
-at the link, which leaves ``grp_ready`` one register and a multiplexer and puts
-the long wire between registers.
+register-to-register path. It meets the 300 ps budget because the buffer at
+the pin drives that wire (39.5 ps of the 508 ps at placement) and the logic
+behind it takes the rest, ten levels at most. On R13's routed layout with its extraction ``grp_ready``
+keeps +76.3 ps of setup at SS and +49.8 ps of hold, and the outputs +237.8 ps
+of setup (R13 record); the timing ECO's data swaps were on three lane
+paths. The
+margin at placement, with ideal clocks, was only +0.9 ps. Should a later
+layout lose it, the structural fix is in the RTL: a registered ready with a
+two-entry skid buffer at the link, which leaves ``grp_ready`` one register and
+a multiplexer and puts the long wire between registers.
 
 Power grid
 ----------
