@@ -48,19 +48,14 @@ sys.exit(0 if verdict in ("PARTIAL", "PASS", "OPEN") else 1)
 PY
 }
 
-# Synthesis and global placement are the long pole (about 18 minutes on their
-# own, mostly serial), so they start first, in the background with all cores, and
-# the specification, model and function steps run beside them at the lowest
-# priority on two signoff jobs. In the run that gave the RTL steps four jobs at
-# normal priority, synthesis and global placement took 25% longer and CI took
-# 26 minutes against 25 one step after another.
+# Synthesis and global placement are the long pole, about 18 minutes on their
+# own and mostly serial. Run beside them, the specification, model and function
+# steps slowed them by 25%, at normal priority on four signoff jobs and at the
+# lowest priority on two alike (CI of 45c3b42: synthesis 4:55 against 3:37), so the
+# steps run one after another, and only the checks on the placed database, which
+# read it and write their own logs, run side by side.
 cores=${NUM_CORES:-8}
-rtl_cores=2
-echo "== place (in the background): make ci-place NUM_CORES=$cores"
-place_start=$SECONDS
-make ci-place NUM_CORES="$cores" >"$log_dir/place.log" 2>&1 &
-place_pid=$!
-renice -n 19 -p $$ >/dev/null
+rtl_cores=$cores
 
 # SPECIFICATION AND MODEL
 step lock signoff lock
@@ -73,11 +68,7 @@ step units tests/run_units.sh
 step function signoff_partial build/ci/function --only lock,design,bench,coverage,mutants
 
 # IMPLEMENTATION THROUGH GLOBAL PLACEMENT
-place_status=0
-wait "$place_pid" || place_status=$?
-echo "== place: finished"
-result place "$place_start" "$place_status"
-renice -n 0 -p $$ >/dev/null 2>&1 || true
+step place make ci-place NUM_CORES="$cores"
 
 # The checks on the placed database read it and write their own logs, so they
 # run side by side.
@@ -91,13 +82,20 @@ for name in early floorplan depth own-checks; do
   esac
   echo "== $name (side by side): make $target NUM_CORES=$cores"
   tail_start[$name]=$SECONDS
-  make "$target" NUM_CORES="$cores" >"$log_dir/$name.log" 2>&1 &
+  {
+    status=0
+    make "$target" NUM_CORES="$cores" >"$log_dir/$name.log" 2>&1 || status=$?
+    echo $SECONDS >"$log_dir/$name.end"
+    exit $status
+  } &
   tail_pid[$name]=$!
 done
 for name in early floorplan depth own-checks; do
   tail_status=0
   wait "${tail_pid[$name]}" || tail_status=$?
-  result "$name" "${tail_start[$name]}" "$tail_status"
+  # Each step's time runs to its own end, not to the wait.
+  end=$(cat "$log_dir/$name.end" 2>/dev/null || echo $SECONDS)
+  result "$name" "$((tail_start[$name] + SECONDS - end))" "$tail_status"
 done
 
 echo "ci: $passed passed, $failed failed"

@@ -148,7 +148,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, unit bench and `signoff` on the RTL and bench with coverage and mutants on four cores, beside synthesis and global placement on the rest; then the early sign-off run and the floorplan, port-cell, depth and bad-input checks |
+| `make ci` | the test command: the locked-file check, model self-test and bad-model check, the test cases against their generator, the unit bench, `signoff` on the RTL and bench with coverage and mutants, the flow through global placement, then side by side the early sign-off run, the floorplan and port-cell checks, the depth check and the bad-input checks |
 | `make place` | synthesis, floorplan and placement into `build/flow/` |
 | `make final` | the flow to GDS (`6_final.gds`), each stage redone only when its inputs' content changes |
 | `make signoff` | a clean rebuild to GDS, then `make signoff-checks` |
