@@ -84,6 +84,12 @@ table and its derivation are in `doc/plan.rst`.
   SS on R13's layout (+0.9 ps at placement), with the long wire on the input
   path rather than between registers; a registered ready with a skid buffer
   would move it there and was not needed for timing.
+- CI takes 24.6 minutes (`.ci/run` on a clean clone of 9ebf64d with an empty
+  HOME: 11 of 11 steps, the RTL steps 4.3 min, synthesis and global placement
+  18.7 min, the checks on the placed database 1.5 min side by side), not the
+  20 minutes asked for. Synthesis and global placement are mostly serial, and
+  running the RTL steps beside them slowed them by 25% even at the lowest
+  priority (25.6 min on 45c3b42), so they run one after another.
 - The timing ECO with new cells and an incremental detailed route (`make
   eco-route`) is not on the path to `final`: its one test on R07's database
   was stopped in the router's third pass, after a pin of an untouched net lost
