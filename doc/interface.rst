@@ -35,7 +35,7 @@ Port                      Dir   Width Clock    Meaning
 ``hready``                in    1     hclk     bus ready
 ``hreadyout``             out   1     hclk     slave ready
 ``hrdata``                out   32    hclk     read data
-``hresp``                 out   1     hclk     always OKAY (0)
+``hresp``                 out   1     hclk     transfer response, OKAY (0) or ERROR (1)
 ``scan_in``               in    8              scan chain inputs
 ``scan_out``              out   8              scan chain outputs, defined only in shift mode
 ``scan_en``               in    1              scan shift enable, low in functional mode
@@ -204,8 +204,18 @@ Registers
 
 The registers sit on the AHB-Lite port on ``hclk``. Addresses are byte
 addresses of 32-bit words, and ``haddr[1:0]`` and ``hsize`` are ignored:
-every access reads or writes the whole word. Reads of unmapped addresses
-return zero, and writes to them or to read-only fields have no effect.
+every access reads or writes the whole word.
+
+The words 0x34 to 0x3C, 0x50 to 0x5C and 0x80 to 0xFC map no register. A read
+or a write there gets the ERROR response. The registers from 0x20 to 0x7C have
+no writable field, so a write to any of them gets the ERROR response as well.
+Such a write changes nothing, and such a read returns zero. Every other access
+gets OKAY, and a write to a read-only field of CTRL or STATUS (CTRL bits 31 to
+1, STATUS bits other than 8) is taken and ignores those bits.
+
+Release 1.2 and earlier answer every transfer with OKAY. There, reads of
+unmapped words return zero, and writes to them or to read-only fields have no
+effect.
 
 ======= ================ ==== =========== =========================================================
 Address Name             Type Reset       Fields
@@ -258,7 +268,25 @@ AHB-Lite transfers
 A transfer is taken when ``hsel``, ``htrans[1]`` and ``hready`` are high at an
 address phase. Reads have no wait state. Writes have none, except that a
 write to CTRL or to a setting (0x08 to 0x1C) waits with ``hreadyout`` low
-while a start handshake is in progress. ``hresp`` is always OKAY.
+while a start handshake is in progress.
+
+A transfer that gets the ERROR response (see Registers) has a data phase of
+exactly two cycles:
+
+========= ============= ========= =========================================================
+Cycle     ``hreadyout`` ``hresp`` Bus
+========= ============= ========= =========================================================
+first     0             1         the next address phase is held, not taken
+second    1             1         the next address phase is taken, or the master cancels it
+========= ============= ========= =========================================================
+
+``hrdata`` is zero in both cycles. The master can cancel the transfer whose
+address phase falls in the second cycle by driving IDLE, or let it proceed,
+and in either case it is handled as any other address phase. A further ERROR
+transfer can follow at once, so ``hresp`` stays high from one ERROR response
+into the next one's first cycle. An ERROR transfer never waits on the start
+handshake, and a transfer behind a waiting settings write is taken when that
+write completes. Outside an ERROR response ``hresp`` is low.
 
 Starting a sweep
 ----------------
@@ -309,8 +337,9 @@ core_rst_n 16 core_clk    ``fb_tready`` and ``grp_valid`` low, any sweep and ope
                           not yet taken is withdrawn by the register file and flagged in
                           START_CANCELLED once the reset is seen on ``hclk``. After release the eight
                           banks are cleared in parallel in 256 cycles while ``fb_tready`` stays low.
-hresetn    4 hclk         ``hreadyout`` high, ``hrdata`` zero, settings to their reset values, a
-                          request not yet taken by the core withdrawn. The holding image is not
+hresetn    4 hclk         ``hreadyout`` high, ``hrdata`` zero, ``hresp`` OKAY, settings to their reset
+                          values, a request not yet taken by the core withdrawn, an ERROR response
+                          abandoned. The holding image is not
                           cleared, so a start that the core samples in the reset window still
                           uses one whole image, and its sweep runs.
 ========== ============== ==========================================================================
@@ -374,4 +403,10 @@ two reports for the two stations of one bank    each merge sees the other's writ
                                                 took it first, in which case the reset ends that sweep
 ``hresetn`` during a start handshake            request withdrawn; if the core took it, the sweep runs with
                                                 the whole image
+transfer in the second cycle of an ERROR        taken as usual (the response of its own address decides);
+                                                IDLE there is taken as no transfer
+ERROR transfer behind a waiting settings write  taken when the write completes, then its two-cycle ERROR
+``hresetn`` in either ERROR cycle               response abandoned, ``hresp`` low and ``hreadyout`` high
+                                                from the first edge in reset; the first address phase after
+                                                release is taken
 =============================================== ===========================================================
