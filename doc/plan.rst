@@ -404,3 +404,100 @@ centre, and the group buffers are joined the same way, at most six a buffer,
 up to the port buffer. That gives four levels and about 340 buffers, and
 keeps every load within a few tens of microns of its driver, so the slew
 stays inside the libraries' 320 ps limit at FF.
+
+Functional ECO of release 1.3
+-----------------------------
+
+Release 1.3 adds the AHB-Lite ERROR response of the interface note to the
+signed-off layout of release 1.2. The change is made as an ECO on the routed
+database rather than by a new implementation, so that the layout of 1.2 keeps
+every cell and wire it has, and only what the change needs is added.
+
+Source and start
+~~~~~~~~~~~~~~~~
+
+``rtl/`` stays the RTL of release 1.2, so that the flow rebuilds its
+database. The change to the RTL, the testbench, the model and its cases is one
+patch in ``eco/``, which make applies to a copy under ``build/eco/source``.
+The flow synthesizes that copy with its own synthesis steps into the netlist
+that the ECO is proved against (flow variant ``eco``). The ECO starts from
+``6_final.odb`` of the 1.2 build.
+
+Logic
+~~~~~
+
+The register file gains one register. ``hresp_q`` is high in both ERROR
+cycles, and ``hreadyout_q`` goes low for the first one. With ``a`` the word
+address ``haddr[7:2]``, a taken transfer is refused when
+
+  a[5] | (hwrite & (a[4] | a[3])) | (a[2] & (a[4] ^ a[3]) & (a[4] | a[1] | a[0]))
+
+The first term is 0x80 and up, the second a write from 0x20 to 0x7C, and the
+third the words 0x34 to 0x3C and 0x50 to 0x5C. With ``refuse`` that term
+ANDed with ``hsel``, ``htrans[1]``, ``hready`` and ``hresetn``, the next
+states are
+
+  hreadyout_q <= old next state & !refuse
+  hresp_q     <= refuse | (hresetn & hresp_q & !hreadyout_q)
+
+Both registers keep their reset values (1 and 0). In the netlist of 1.2,
+``hreadyout_q`` is an SDFH cell that stores the inverse of the register
+(its QN is ``hreadyout_q``), so its new D input is the old one ORed with
+``refuse``. ``hresp_q`` is a DFFHQN cell that stores the inverse too, so its
+QN drives the ``hresp`` port directly and it is the port cell of ``hresp``.
+
+================================= ===== ====================================================
+New cell                          Count Function
+================================= ===== ====================================================
+OR2, AND2                         2     a write from 0x20 to 0x7C
+XOR2, OR3, AND3                   3     the unmapped words below 0x80
+OR3                               1     the refused address
+AND4, AND2                        2     ``refuse``, with ``hresetn``
+OR2                               1     the new D input of ``hreadyout_q``
+NAND2, NOR2, NOR2                 3     the D input of ``hresp_q``
+DFFHQN                            1     ``hresp_q``
+================================= ===== ====================================================
+
+That is 13 cells. The tie cell that drives ``hresp`` in 1.2 is removed, and
+nothing else is. The nets that change are the 12 new gate outputs, ``hresp``,
+the old and new D nets of ``hreadyout_q``, its QN net, the eleven input nets
+that the decode reads (after their port buffers) and the ``hclk`` leaf net that
+takes ``hresp_q``, 28 in all. The ECO's own targets are no base cell moved,
+at most 20 cells added (13 and up to seven hold or slew buffers on the new
+paths) and at most 40 nets rerouted, which leaves room for untouched nets that
+the router must take again when one of their pins loses its access point
+(DRT-1231).
+
+Placement and routing
+~~~~~~~~~~~~~~~~~~~~~
+
+Every base cell is locked. Each new cell goes to the nearest free site beside
+the pins it connects, where only filler cells stand. The fillers under the new
+cells are removed and the rest of those put back as they were. ``hresp_q``
+takes a site within 10 um of the ``hresp`` pin and joins the leaf of the
+``hclk`` tree that clocks ``hreadyout_q``, so its skew to that register is
+small. The changed nets lose their wires and are routed by incremental global
+and detailed route, while every other net gives its guides up, so that the
+router takes only the changed nets. Hold and slew are repaired, if needed,
+only with new cells on the new paths. The result is extracted at every corner
+and written as its own final database, GDS and netlist in flow variant ``eco``.
+
+Scan
+~~~~
+
+``hresp_q`` stays out of scan, so the chains, their lengths and
+``scan_chains.rpt`` are those of 1.2. Its D input and the NAND2 and two NOR2
+in front of it are not observed by a scan capture, and its output is seen only
+at the ``hresp`` port. The other new gates are observed through
+``hreadyout_q``, which is on the ``hclk`` chain.
+
+Sign-off
+~~~~~~~~
+
+``signoff/barometer_uge_eco.toml`` signs off release 1.3. It includes the
+locked limits unchanged, reads the patched copy's ``design.json``, the
+``eco`` variant's netlist (``files.synth``) and final database, and freezes
+the placement, pins, pin order, outline and clock tree of the 1.2 database.
+The frozen check's exceptions are the removed tie cell and ``hresp_q``, which
+joins the ``hclk`` tree as a sink. The allowance for a constant ``hresp`` is
+gone.
