@@ -27,7 +27,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 # the build folder outlives the checkout, which is laid anew each time. Each
 # stage's hash covers the previous stage's hash, its own input files, the tool
 # versions and any variable given on the command line except NUM_CORES,
-# FLOW_WORK and SIGNOFF_ARGS. It is kept beside the stage's result as STAGE.sha256.
+# FLOW_WORK, SIGNOFF_ARGS, RELEASE and CHECK_CORES. It is kept beside the
+# stage's result as STAGE.sha256.
 SYNTH_INPUTS ?= rtl flow/constraints flow/config.mk flow/timing.mk $(wildcard flow/scripts/synth*)
 # The timing ECO's script and the final report's hook are read by the last
 # stages alone, so the stages before them leave them out of their hashes.
@@ -36,7 +37,7 @@ ECO_INPUTS ?= flow
 TOOLS := $(shell $(OPENROAD) -version 2>/dev/null | tail -1) $(shell yosys -V 2>/dev/null) $(FLOW_HOME)
 # SIGNOFF_ARGS with a space reaches MAKEOVERRIDES as several words, and the words after
 # the first start with --.
-OVERRIDES := $(sort $(filter-out NUM_CORES=% FLOW_WORK=% SIGNOFF_ARGS=% --%,$(MAKEOVERRIDES)))
+OVERRIDES := $(sort $(filter-out NUM_CORES=% FLOW_WORK=% SIGNOFF_ARGS=% RELEASE=% CHECK_CORES=% --%,$(MAKEOVERRIDES)))
 
 content = find $(1) -type f -not -name '*~' | LC_ALL=C sort | xargs -r sha256sum
 
@@ -93,6 +94,95 @@ $(eval $(call stage,final,eco,$(ECO_INPUTS),PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/
 # DRT-1231 on an untouched net).
 $(eval $(call stage,eco-route,route,$(ECO_INPUTS),run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_5_eco_route,5_5_eco_route.odb))
 
+# RELEASE 1.3
+# rtl/ stays the RTL of release 1.2, so that the stages above rebuild its
+# layout. The change of 1.3 (RTL, bench, model and cases) is one patch, applied
+# to a copy whose design.json names the copied files. The flow synthesizes the
+# copy in variant eco, and the functional ECO takes the 1.2 database there.
+ECO_SOURCE  := build/eco/source
+ECO_PATCH   := eco/ahb_error_response.patch
+ECO_RESULTS := $(WORK_HOME)/results/asap7/barometer_uge/eco
+ECO_REPORTS := $(WORK_HOME)/reports/asap7/barometer_uge/eco
+ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+           WORK_HOME=$(WORK_HOME) FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) \
+           DONT_USE_CELLS='$$(SCAN_DONT_USE_CELLS)'
+ECO_RTL = $(abspath $(ECO_SOURCE))/rtl/uge_pkg.sv \
+          $(filter-out %/uge_pkg.sv,$(sort $(wildcard $(abspath $(ECO_SOURCE))/rtl/*.sv)))
+
+.PHONY: eco-source
+eco-source:
+	@rm -rf $(ECO_SOURCE)
+	@mkdir -p $(ECO_SOURCE)
+	@cp -r rtl tb model tests design.json $(ECO_SOURCE)
+	patch -d $(ECO_SOURCE) -p1 -s --no-backup-if-mismatch <$(ECO_PATCH)
+	python3 scripts/eco_relocate.py $(ECO_SOURCE)
+
+# Single mutants of the ERROR logic against the bench of 1.3, in a copy that
+# keeps its own paths (about 9 minutes on four jobs; not in CI).
+.PHONY: eco-mutants
+eco-mutants:
+	@rm -rf build/eco/mutants
+	@mkdir -p build/eco/mutants
+	@cp -r rtl tb model tests design.json build/eco/mutants
+	patch -d build/eco/mutants -p1 -s --no-backup-if-mismatch <$(ECO_PATCH)
+	build/eco/mutants/tests/run_error_mutants.sh -j 4
+
+# $(1) stage, $(2) hash files of the stages before it, $(3) inputs, $(4) result, $(5) commands
+define eco_stage
+.PHONY: $(1)
+$(1): $(2)
+	@mkdir -p $(ECO_RESULTS)
+	@hash=$$$$( { cat $(3:%=%.sha256) /dev/null 2>/dev/null || true; \
+	  $(call content,$(4)); echo '$(TOOLS) $(OVERRIDES)'; } | sha256sum | cut -c1-64 ); \
+	if [ -f $(ECO_RESULTS)/$(5) ] && [ "$$$$(cat $(ECO_RESULTS)/$(1).sha256 2>/dev/null)" = "$$$$hash" ]; then \
+	  echo "$(1): up to date"; \
+	else \
+	  echo "$(1): running"; \
+	  rm -f $(ECO_RESULTS)/$(1).sha256; \
+	  $(6) \
+	  test -f $(ECO_RESULTS)/$(5); \
+	  echo $$$$hash > $(ECO_RESULTS)/$(1).sha256; \
+	fi
+endef
+ECO_SYNTH_INPUTS = $(ECO_SOURCE)/rtl flow/constraints flow/config.mk flow/timing.mk $(wildcard flow/scripts/synth*)
+ECO_SYNTH = rm -f $(ECO_RESULTS)/clock_period.txt; \
+  $(ECO_ORFS) VERILOG_FILES="$(ECO_RTL)" do-yosys-canonicalize do-yosys;
+$(eval $(call eco_stage,eco-synth,eco-source,,$(ECO_SYNTH_INPUTS),1_2_yosys.v,$$(ECO_SYNTH)))
+
+# The ECO writes 6_1_fill.odb of variant eco, and the flow's final report and
+# GDS steps take it from there.
+ECO_FUNCTION = cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_start.odb; \
+  cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc; \
+  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco_function.tcl RUN_LOG_NAME_STEM=6_0_eco_function; \
+  cp $(ECO_RESULTS)/6_0_start.sdc $(ECO_RESULTS)/6_1_fill.sdc; \
+  cp $(ECO_RESULTS)/6_0_start.sdc $(ECO_RESULTS)/6_final.sdc; \
+  $(ECO_ORFS) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/scripts/final_report_pre.tcl do-6_report do-gds;
+$(eval $(call eco_stage,eco-function,final eco-synth,$(RESULTS)/final $(ECO_RESULTS)/eco-synth,eco flow,6_final.gds,$$(ECO_FUNCTION)))
+
+# RELEASE
+# The hand-off, the checks and make signoff take release 1.3 unless
+# RELEASE=1.2 is given, which takes the base layout and its configuration.
+RELEASE ?= 1.3
+ifeq ($(RELEASE),1.2)
+FINAL_STAGE    := final
+FINAL_RESULTS   = $(RESULTS)
+FINAL_REPORTS   = $(REPORTS)
+FINAL_ORFS      = $(ORFS)
+SYNTH_STAGE    := synth
+SYNTH_RESULTS   = $(RESULTS)
+SIGNOFF_CONFIG := signoff/barometer_uge.toml
+else ifeq ($(RELEASE),1.3)
+FINAL_STAGE    := eco-function
+FINAL_RESULTS   = $(ECO_RESULTS)
+FINAL_REPORTS   = $(ECO_REPORTS)
+FINAL_ORFS      = $(ECO_ORFS)
+SYNTH_STAGE    := eco-synth
+SYNTH_RESULTS   = $(ECO_RESULTS)
+SIGNOFF_CONFIG := signoff/barometer_uge_eco.toml
+else
+$(error RELEASE must be 1.2 or 1.3)
+endif
+
 # HAND-OFF VIEWS
 # The LEF is the flow's abstract with its obstructions cut to the L. Its step also
 # writes a Liberty view, which is not handed off. Each mode's SDC is written
@@ -107,13 +197,13 @@ STA_RUN = sta -no_init -no_splash -exit
 corner_libs = $$($(ORFS) print-$${corner^^}_LIB_FILES | sed -n 's/^[A-Z]*_LIB_FILES: //p')
 
 .PHONY: handoff
-handoff: final
+handoff: $(FINAL_STAGE)
 	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
-	$(ORFS) do-generate_abstract CORNERS=slow
-	python3 scripts/handoff_lef.py $(RESULTS)/barometer_uge.lef $(RESULTS)/6_final.def $(HANDOFF)/barometer_uge.lef
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/barometer_uge.gds
-	cp $(RESULTS)/6_final.v $(HANDOFF)/barometer_uge.v
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/barometer_uge.spef
+	$(FINAL_ORFS) do-generate_abstract CORNERS=slow
+	python3 scripts/handoff_lef.py $(FINAL_RESULTS)/barometer_uge.lef $(FINAL_RESULTS)/6_final.def $(HANDOFF)/barometer_uge.lef
+	cp $(FINAL_RESULTS)/6_final.gds $(HANDOFF)/barometer_uge.gds
+	cp $(FINAL_RESULTS)/6_final.v $(HANDOFF)/barometer_uge.v
+	cp $(FINAL_RESULTS)/6_final.spef $(HANDOFF)/barometer_uge.spef
 	cp flow/constraints/barometer_uge.sdc $(HANDOFF)/barometer_uge.sdc
 	@$(MAKE) --no-print-directory handoff-sdc
 	@$(MAKE) --no-print-directory handoff-views
@@ -123,7 +213,7 @@ handoff: final
 handoff-views:
 	@mkdir -p $(HANDOFF)
 	for corner in slow fast; do \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_timing_views.tcl \
+	  $(FINAL_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_timing_views.tcl \
 	    RUN_LOG_NAME_STEM=write_timing_views_$$corner CORNERS=$$corner \
 	    VIEW_SDC=$(HANDOFF)/barometer_uge_func_$$corner.sdc VIEW_DIR=$(HANDOFF); \
 	done
@@ -147,7 +237,7 @@ handoff-sdc:
 check-handoff: check-handoff-bad
 	@mkdir -p $(HANDOFF_WORK)
 	@status=0; \
-	python3 scripts/check_lef_notch.py $(HANDOFF)/barometer_uge.lef $(RESULTS)/6_final.def \
+	python3 scripts/check_lef_notch.py $(HANDOFF)/barometer_uge.lef $(FINAL_RESULTS)/6_final.def \
 	  | tee $(HANDOFF_WORK)/lef_notch.log || status=1; \
 	for corner in slow fast; do libs="$(corner_libs)"; \
 	  NETLIST=$(HANDOFF)/barometer_uge.v SPEF=$(HANDOFF)/barometer_uge.spef LIBERTY="$$libs" \
@@ -166,7 +256,7 @@ check-handoff: check-handoff-bad
 .PHONY: check-handoff-bad
 check-handoff-bad: handoff
 	@mkdir -p $(BAD)
-	@status=0; python3 scripts/check_lef_notch.py $(RESULTS)/barometer_uge.lef $(RESULTS)/6_final.def \
+	@status=0; python3 scripts/check_lef_notch.py $(FINAL_RESULTS)/barometer_uge.lef $(FINAL_RESULTS)/6_final.def \
 	  >$(BAD)/lef_abstract.log || status=$$?; \
 	if [ $$status -ne 1 ] || ! grep -q "^FAIL  notch stand-in" $(BAD)/lef_abstract.log; then \
 	  cat $(BAD)/lef_abstract.log; echo "check_lef_notch.py exited $$status on the flow's abstract"; exit 1; \
@@ -174,7 +264,7 @@ check-handoff-bad: handoff
 	grep "^FAIL" $(BAD)/lef_abstract.log
 	@for case in notch side; do \
 	  python3 tests/cases/lef_notch_bad.py $(HANDOFF)/barometer_uge.lef $(BAD)/lef_$$case.lef $$case; \
-	  status=0; python3 scripts/check_lef_notch.py $(BAD)/lef_$$case.lef $(RESULTS)/6_final.def \
+	  status=0; python3 scripts/check_lef_notch.py $(BAD)/lef_$$case.lef $(FINAL_RESULTS)/6_final.def \
 	    >$(BAD)/lef_$$case.log || status=$$?; \
 	  if [ $$status -ne 1 ] || ! grep -q "^FAIL  pin sides" $(BAD)/lef_$$case.log; then \
 	    cat $(BAD)/lef_$$case.log; echo "check_lef_notch.py exited $$status on lef_$$case.lef"; exit 1; \
@@ -231,11 +321,11 @@ check-floorplan: global-place
 # Port cells after placement repair and on the final database; the clock ports
 # are measured on the final database only, after their trees exist.
 .PHONY: check-ports
-check-ports: final
+check-ports: $(FINAL_STAGE)
 	@mkdir -p $(CHECKS)
 	CHECK_ODB=$(RESULTS)/3_place.odb FLOW_DIR=$(CURDIR)/flow PORT_STAGE=placed \
 	$(CHECK_RUN) scripts/check_port_cells.tcl 2>&1 | tee $(CHECKS)/check_port_cells_place.log
-	CHECK_ODB=$(RESULTS)/6_final.odb FLOW_DIR=$(CURDIR)/flow PORT_STAGE=final \
+	CHECK_ODB=$(FINAL_RESULTS)/6_final.odb FLOW_DIR=$(CURDIR)/flow PORT_STAGE=final \
 	$(CHECK_RUN) scripts/check_port_cells.tcl 2>&1 | tee $(CHECKS)/check_port_cells_final.log
 
 .PHONY: check-xbar
@@ -245,9 +335,9 @@ check-xbar: global-route
 	$(CHECK_RUN) scripts/check_xbar_usage.tcl 2>&1 | tee $(CHECKS)/check_xbar_usage.log
 
 .PHONY: check-depth
-check-depth: synth
+check-depth: $(SYNTH_STAGE)
 	@mkdir -p $(CHECKS)
-	NETLIST=$(RESULTS)/1_2_yosys.v $(CHECK_RUN) scripts/check_depth.tcl 2>&1 | tee $(CHECKS)/check_depth.log
+	NETLIST=$(SYNTH_RESULTS)/1_2_yosys.v $(CHECK_RUN) scripts/check_depth.tcl 2>&1 | tee $(CHECKS)/check_depth.log
 	@status=0; NETLIST=tests/cases/depth_bad.v $(CHECK_RUN) scripts/check_depth.tcl >$(CHECKS)/bad_depth.log 2>&1 || status=$$?; \
 	if [ $$status -ne 1 ]; then cat $(CHECKS)/bad_depth.log; echo "check_depth.tcl exited $$status on tests/cases/depth_bad.v, not 1"; exit 1; fi; \
 	echo "check_depth.tcl fails on tests/cases/depth_bad.v"
@@ -255,9 +345,9 @@ check-depth: synth
 # Vt swaps in the later repairs and the ECO move the share, so it is read on the
 # final database.
 .PHONY: check-vt-share
-check-vt-share: final
+check-vt-share: $(FINAL_STAGE)
 	@mkdir -p $(CHECKS)
-	NETLIST=$(RESULTS)/6_final.odb $(CHECK_RUN) scripts/check_vt_share.tcl 2>&1 | tee $(CHECKS)/check_vt_share.log
+	NETLIST=$(FINAL_RESULTS)/6_final.odb $(CHECK_RUN) scripts/check_vt_share.tcl 2>&1 | tee $(CHECKS)/check_vt_share.log
 	@status=0; NETLIST=tests/cases/vt_share_bad.v $(CHECK_RUN) scripts/check_vt_share.tcl >$(CHECKS)/bad_vt_share.log 2>&1 || status=$$?; \
 	if [ $$status -ne 1 ]; then cat $(CHECKS)/bad_vt_share.log; echo "check_vt_share.tcl exited $$status on tests/cases/vt_share_bad.v, not 1"; exit 1; fi; \
 	echo "check_vt_share.tcl fails on tests/cases/vt_share_bad.v"
@@ -265,15 +355,15 @@ check-vt-share: final
 # Four-state run of the synthesized netlist from unknown flip-flops (DR5), and
 # the same run on a netlist whose grp_valid register has lost its reset.
 .PHONY: check-xcheck
-check-xcheck: synth
-	tests/run_xcheck.sh $(RESULTS)/1_2_yosys.v
+check-xcheck: $(SYNTH_STAGE)
+	tests/run_xcheck.sh $(SYNTH_RESULTS)/1_2_yosys.v
 	tests/run_xcheck_bad.sh
 
 # The same four-state run on the final netlist, whose clock tree, repair
 # buffers and scan stitching the synthesized one lacks.
 .PHONY: check-xcheck-final
-check-xcheck-final: final
-	tests/run_xcheck.sh $(RESULTS)/6_final.v
+check-xcheck-final: $(FINAL_STAGE)
+	tests/run_xcheck.sh $(FINAL_RESULTS)/6_final.v
 
 # The timing ECO's swap and wire checks, on its own database: a Vt swap must pass, and a
 # swap to another drive strength and a net without its wire must be refused.
@@ -288,23 +378,23 @@ check-eco: eco
 REPORTS := $(WORK_HOME)/reports/asap7/barometer_uge/$(FLOW_VARIANT)
 
 .PHONY: check-scan
-check-scan: final
-	tests/run_scan_shift.sh $(RESULTS)/6_final.v $(REPORTS)/scan_chains.rpt
-	tests/run_scan_shift_bad.sh $(RESULTS)/6_final.v $(REPORTS)/scan_chains.rpt
+check-scan: $(FINAL_STAGE)
+	tests/run_scan_shift.sh $(FINAL_RESULTS)/6_final.v $(FINAL_REPORTS)/scan_chains.rpt
+	tests/run_scan_shift_bad.sh $(FINAL_RESULTS)/6_final.v $(FINAL_REPORTS)/scan_chains.rpt
 
 # Insertion delay and skew of each clock, at every sink and at the port
 # registers, one corner and one mode a session, with the final parasitics.
 .PHONY: check-clocks
-check-clocks: final
+check-clocks: $(FINAL_STAGE)
 	@mkdir -p $(CHECKS)
 	@status=0; for corner in slow fast; do for mode in func shift; do \
-	  ODB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef CORNER=$$corner MODE=$$mode \
+	  ODB=$(FINAL_RESULTS)/6_final.odb SPEF=$(FINAL_RESULTS)/6_final.spef CORNER=$$corner MODE=$$mode \
 	  OUT=$(CHECKS)/clocks_$${corner}_$${mode}.txt $(CHECK_RUN) scripts/report_clocks.tcl \
 	    >$(CHECKS)/clocks_$${corner}_$${mode}.log 2>&1 || status=1; \
 	  grep -E "^(PASS|FAIL)" $(CHECKS)/clocks_$${corner}_$${mode}.log || status=1; \
 	done; done; exit $$status
 	@mkdir -p $(BAD)
-	GOOD_ODB=$(RESULTS)/6_final.odb BAD_ODB=$(BAD)/clock_skew_bad.odb \
+	GOOD_ODB=$(FINAL_RESULTS)/6_final.odb BAD_ODB=$(BAD)/clock_skew_bad.odb \
 	$(CHECK_RUN) tests/cases/clock_skew_bad.tcl >$(BAD)/clock_skew_bad.log 2>&1
 	@if ODB=$(BAD)/clock_skew_bad.odb OUT=$(BAD)/clocks_slow_func.txt CORNER=slow MODE=func \
 	  $(CHECK_RUN) scripts/report_clocks.tcl >$(BAD)/report_clocks.log 2>&1; then \
@@ -364,10 +454,10 @@ define picture
 .PHONY: picture-$(1)
 picture-$(1): $(1)
 	@mkdir -p $(CHECKS) $(BAD) $(PICTURES)
-	ODB=$(RESULTS)/$(2).odb OUT=$(CHECKS)/$(2)_units.txt $(CHECK_RUN) scripts/plot_units.tcl \
+	ODB=$(3)/$(2).odb OUT=$(CHECKS)/$(2)_units.txt $(CHECK_RUN) scripts/plot_units.tcl \
 	  >$(CHECKS)/$(2)_units.log
 	python3 scripts/plot_units.py $(CHECKS)/$(2)_units.txt $(PICTURES)/$(1)_units.png \
-	  --small $(PICTURES)/$(1)_units_small.png --title "$(FLOW_VARIANT)/$(2).odb"
+	  --small $(PICTURES)/$(1)_units_small.png --title "$(4)/$(2).odb"
 	@grep -v "^cell u_pass_seq " $(CHECKS)/$(2)_units.txt >$(BAD)/$(2)_units_no_pass_seq.txt
 	@if python3 scripts/plot_units.py $(BAD)/$(2)_units_no_pass_seq.txt $(BAD)/$(1)_units.png \
 	  >$(BAD)/plot_units_$(1).log 2>&1; then \
@@ -377,8 +467,10 @@ picture-$(1): $(1)
 	echo "plot_units.py refuses a cell list without the pass sequencer"
 endef
 
-$(eval $(call picture,place,3_place))
-$(eval $(call picture,final,6_final))
+# $(1) stage, $(2) database, $(3) results folder, $(4) variant
+$(eval $(call picture,place,3_place,$(RESULTS),$(FLOW_VARIANT)))
+$(eval $(call picture,final,6_final,$(RESULTS),$(FLOW_VARIANT)))
+$(eval $(call picture,eco-function,6_final,$(ECO_RESULTS),eco))
 
 # CI
 # CI stops after global placement: the hooks fail that stage on an
@@ -406,20 +498,26 @@ OWN_CHECKS ?= check-floorplan check-ports check-xbar check-depth check-vt-share 
 signoff:
 	@case "$(WORK_HOME)" in $(CURDIR)/build/?*) ;; *) echo "FLOW_WORK must lie under build/"; exit 1 ;; esac
 	rm -rf $(WORK_HOME)
-	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory $(FINAL_STAGE)
 	$(MAKE) --no-print-directory signoff-checks
 
 # The checks of make signoff on the flow folder as it stands. SIGNOFF_ARGS=--record
-# writes the run's figures to runs/signoff.csv.
+# writes the run's figures to runs/signoff.csv. The own checks run beside the
+# sign-off call on CHECK_CORES threads, and print their logs as they end.
 SIGNOFF_ARGS ?=
+CHECK_CORES ?= 4
 .PHONY: signoff-checks
-signoff-checks: final
+signoff-checks: $(FINAL_STAGE)
 	@status=0; \
 	mkdir -p $(CHECKS); \
-	$(SIGNOFF) run signoff/barometer_uge.toml -j $(NUM_CORES) -D flow=$(FLOW_WORK) $(SIGNOFF_ARGS) \
-	  | tee $(CHECKS)/signoff.log || status=1; \
-	grep -q "^SIGNOFF PASS" $(CHECKS)/signoff.log || status=1; \
+	{ $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(NUM_CORES) -D flow=$(FLOW_WORK) $(SIGNOFF_ARGS) \
+	  >$(CHECKS)/signoff.log 2>&1; echo $$? >$(CHECKS)/signoff.status; } & \
+	signoff_pid=$$!; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || status=1; \
+	  $(MAKE) --no-print-directory $$check NUM_CORES=$(CHECK_CORES) || status=1; \
 	done; \
+	wait $$signoff_pid; \
+	cat $(CHECKS)/signoff.log; \
+	test "$$(cat $(CHECKS)/signoff.status)" = 0 || status=1; \
+	grep -q "^SIGNOFF PASS" $(CHECKS)/signoff.log || status=1; \
 	exit $$status

@@ -4,7 +4,9 @@ Barometer-UGE design review
 The plan was reviewed by reading, against the requirements, before the RTL
 was written. The reviewers worked concrete cases through the plan and
 reported only faults that they could show. A second reading added DR16 to
-DR18, the sign-off run of the routed R07 design added DR19 to DR22, and the hand-off check of R11's views DR23. This table keeps each finding, the fix now in the design, and the test
+DR18, the sign-off run of the routed R07 design added DR19 to DR22, and the hand-off check of R11's views DR23. DR24 onwards came from the
+review of the ERROR response of release 1.3 in the interface note and of its
+functional ECO in the plan. This table keeps each finding, the fix now in the design, and the test
 or run that covers it. Bench runs are named by their plusargs (for example
 ``test=resets``), and the checks inside a run print ``CHECK`` lines that carry
 the finding's ID.
@@ -16,7 +18,7 @@ DR1   serious  A short report leaves tones N to 255           A report writes ze
                unwritten or stale, and every pass sums all    ``core_rst_n`` the banks are cleared in 256    also a short report after a full one), and
                256 tones.                                     cycles while ``fb_tready`` is low.             ``test=resets`` (start as first access after
                                                                                                              core reset). Four-state reset simulation.
-DR2   serious  A start that finds a report open waits for it, ``sweep_cycles`` is measured with the port    bench ``test=workload`` prints the figure;
+DR2   serious  A start that finds a report open waits for it, ``sweep_cycles`` is measured with the port     bench ``test=workload`` prints the figure;
                so a figure measured from the start write      idle. The wait for an open report is stated    ``test=ordering``: start one cycle after a
                reads high and a stalled report is unbounded.  apart in the interface note.                   first beat, and a 1,000-cycle pause mid-report.
 DR3   serious  With no station enabled the former sends       A sweep that forms no group sends one zero     bench ``test=groups`` (cases no_groups and
@@ -33,7 +35,7 @@ DR6   serious  Back-to-back one-tone reports for the two      Zero fill spaces t
 DR7   serious  Sine entries 125 to 127 round to 1024, and     Table entries are capped at 1023 and outputs   unit bench ``tests/run_units.sh`` over every
                psi41 codes near 127 wrap to -128.             saturate to +/-127 after the last rounding.    psi and phi code; bench ``test=codes``
                                                                                                              (case extremes).
-DR8   serious  The element select and eight 8x8 multiplies   The SRAM outputs go straight to the operand    placed timing at SS (runs/), depth script.
+DR8   serious  The element select and eight 8x8 multiplies    The SRAM outputs go straight to the operand    placed timing at SS (runs/), depth script.
                in one stage are the longest lane logic.       register, and the multiply has two stages.     Routed run R07 missed setup by 13.8 ps on
                                                               Each lane keeps eight copies of the element    this path, R10 by 5.1 ps on one endpoint,
                                                               select, one per operand byte, kept through     which the timing ECO of R11 swapped to SLVT
@@ -87,4 +89,38 @@ DR23  serious  The placer pulls each port buffer towards its  Every cell on a po
                the hand-off views lump that wire into the     ports keep the tree builder's root (a buffer   its pin; ``make check-handoff`` of R13
                pin's capacitance and miss flat timing by      at the pin added 91 ps of insertion delay in   (every port group within 1.3 ps).
                13.9 ps at SS and 6.1 ps at FF.                R13a).
+DR24  serious  The plan takes ``hreadyout_q`` as stored       The plan and the ECO take ``hreadyout_q`` as   ``make eco-function`` (the polarity of
+               inverted, ORs ``refuse`` into its D input and  stored true. Its new D input is the old one    ``hreadyout_q`` read from the 1.2 database
+               reads the register from its QN. The 1.2        ANDed with the inverse of ``refuse``, and the  before any cell is added), sign-off
+               netlist stores it true (D is the next state),  ECO stops unless the port is the inverse of    ``equiv`` of the ``eco`` variant, and its
+               and its QN drives ``hreadyout`` through an     the register's QN through buffers and one      ``gatesim`` with ``test=settings`` (a read
+               INVx1 and the port's BUFx2. Built as planned,  inverter.                                      of 0x80, then a read of 0x08).
+               a read of 0x80 gets ``hresp`` high with
+               ``hreadyout`` high, a one-cycle ERROR, and
+               ``hresp`` then stays high, so every later
+               transfer ends in ERROR until a waiting write
+               or ``hresetn``.
+DR25  minor    The NAND2 in front of ``hresp_q`` reads the    The register's QN feeds a BUFx2 at the         ``make check-ports`` on the final database
+               register from its QN, which is the ``hresp``   ``hresp`` pin, which is the only cell on the   of the ``eco`` variant, and ``make check-
+               port net, so the NAND2 is a cell on a port     port net. The ECO stops if that buffer lies    handoff`` at ``hresp``.
+               net. The plan holds only ``hresp_q`` within 10 more than 10 um from the pin.
+               um of the pin. A NAND2 placed beside the loads
+               of the ``hresetn`` net fails the port-cell
+               rule, and the hand-off view of ``hresp`` lumps
+               that wire into the pin, as in DR23.
+DR26  minor    ``hresp_q`` is on no scan chain, but the       ``hresp_q`` is a scan flip-flop on the         ``make check-scan`` on the final netlist of
+               interface note still says that every flip-flop ``hclk`` chain right after ``hreadyout_q``, so the ``eco`` variant, with the chain report
+               is a scan flip-flop and that the reset level   every flip-flop stays on a chain. The ECO      of 1.3.
+               does not matter during shift. It does for      writes the chain report of 1.3.
+               ``hresp_q``, which holds 0 at capture when
+               ``hresetn`` is low in the last shift cycle,
+               and 1 when ``hresetn``, ``hsel``,
+               ``htrans[1]`` and ``hready`` are high there
+               with ``haddr`` at 0x80. The faults of its
+               NAND2 and two NOR2 reach only the ``hresp``
+               port.
+DR27  minor    The plan's 28 changed nets count the new D net The plan counts 28 changed nets for the logic  ``make eco-function``, its count of changed
+               of ``hreadyout_q`` twice, once among the 12    as built (13 cells with the port buffer and    nets against the plan's.
+               new gate outputs and again beside the old D    the scan links), and the ECO prints its own
+               net. The planned logic changes 27 nets.        count.
 ===== ======== ============================================== ============================================== ============================================

@@ -210,8 +210,9 @@ The words 0x34 to 0x3C, 0x50 to 0x5C and 0x80 to 0xFC map no register. A read
 or a write there gets the ERROR response. The registers from 0x20 to 0x7C have
 no writable field, so a write to any of them gets the ERROR response as well.
 Such a write changes nothing, and such a read returns zero. Every other access
-gets OKAY, and a write to a read-only field of CTRL or STATUS (CTRL bits 31 to
-1, STATUS bits other than 8) is taken and ignores those bits.
+gets OKAY. A read of CTRL returns zero, and a write to a read-only field of
+CTRL or STATUS (CTRL bits 31 to 1, STATUS bits other than 8) is taken and
+ignores those bits.
 
 Release 1.2 and earlier answer every transfer with OKAY. There, reads of
 unmapped words return zero, and writes to them or to read-only fields have no
@@ -266,9 +267,10 @@ AHB-Lite transfers
 ~~~~~~~~~~~~~~~~~~
 
 A transfer is taken when ``hsel``, ``htrans[1]`` and ``hready`` are high at an
-address phase. Reads have no wait state. Writes have none, except that a
-write to CTRL or to a setting (0x08 to 0x1C) waits with ``hreadyout`` low
-while a start handshake is in progress.
+address phase, and never at an edge with ``hresetn`` low. Reads of mapped
+words have no wait state. Writes have none, except that a write to CTRL or to
+a setting (0x08 to 0x1C) waits with ``hreadyout`` low while a start handshake
+is in progress.
 
 A transfer that gets the ERROR response (see Registers) has a data phase of
 exactly two cycles:

@@ -441,10 +441,12 @@ states are
   hresp_q     <= refuse | (hresetn & hresp_q & !hreadyout_q)
 
 Both registers keep their reset values (1 and 0). In the netlist of 1.2,
-``hreadyout_q`` is an SDFH cell that stores the inverse of the register
-(its QN is ``hreadyout_q``), so its new D input is the old one ORed with
-``refuse``. ``hresp_q`` is a DFFHQN cell that stores the inverse too, so its
-QN drives the ``hresp`` port directly and it is the port cell of ``hresp``.
+``hreadyout_q`` is an SDFH cell that stores the register's value, and its QN
+reaches the port through an inverter and the port buffer, so its new D input
+is the old one ANDed with the inverse of ``refuse``. ``hresp_q`` is an SDFH
+cell that stores the inverse of the register, so its QN is ``hresp_q``. A
+BUFx2 at the ``hresp`` pin drives the port, which keeps the register and the
+gate that reads it off the port net.
 
 ================================= ===== ====================================================
 New cell                          Count Function
@@ -452,30 +454,32 @@ New cell                          Count Function
 OR2, AND2                         2     a write from 0x20 to 0x7C
 XOR2, OR3, AND3                   3     the unmapped words below 0x80
 OR3                               1     the refused address
-AND4, AND2                        2     ``refuse``, with ``hresetn``
-OR2                               1     the new D input of ``hreadyout_q``
-NAND2, NOR2, NOR2                 3     the D input of ``hresp_q``
-DFFHQN                            1     ``hresp_q``
+AND4, NAND2                       2     the inverse of ``refuse``, with ``hresetn``
+AND2                              1     the new D input of ``hreadyout_q``
+NAND3, AND2                       2     the D input of ``hresp_q``
+SDFH                              1     ``hresp_q``
+BUFx2                             1     the port cell of ``hresp``
 ================================= ===== ====================================================
 
 That is 13 cells. The tie cell that drives ``hresp`` in 1.2 is removed, and
-nothing else is. The nets that change are the 12 new gate outputs, ``hresp``,
-the old and new D nets of ``hreadyout_q``, its QN net, the eleven input nets
-that the decode reads (after their port buffers) and the ``hclk`` leaf net that
-takes ``hresp_q``, 28 in all. The ECO's own targets are no base cell moved,
-at most 20 cells added (13 and up to seven hold or slew buffers on the new
-paths) and at most 40 nets rerouted, which leaves room for untouched nets that
-the router must take again when one of their pins loses its access point
-(DRT-1231).
+nothing else is. The nets that change are the 11 new gate outputs and the QN
+net of ``hresp_q``, ``hresp`` itself, the old D net of ``hreadyout_q`` (it
+now feeds the AND2), its QN net, the scan enable net that ``hresp_q`` joins,
+the ``hclk`` leaf net that clocks it and the eleven input nets that the decode
+reads after their port buffers, 28 in all. The ECO's own targets are no base
+cell moved, at most 20 cells added (13 and up to seven hold or slew buffers on
+the new paths) and at most 40 nets rerouted, which leaves room for untouched
+nets that the router must take again when one of their pins loses its access
+point (DRT-1231).
 
 Placement and routing
 ~~~~~~~~~~~~~~~~~~~~~
 
 Every base cell is locked. Each new cell goes to the nearest free site beside
 the pins it connects, where only filler cells stand. The fillers under the new
-cells are removed and the rest of those put back as they were. ``hresp_q``
-takes a site within 10 um of the ``hresp`` pin and joins the leaf of the
-``hclk`` tree that clocks ``hreadyout_q``, so its skew to that register is
+cells are removed and the rest of those put back as they were. The ``hresp`` port
+buffer takes a site within 10 um of its pin, and ``hresp_q`` joins the leaf of
+the ``hclk`` tree that clocks ``hreadyout_q``, so its skew to that register is
 small. The changed nets lose their wires and are routed by incremental global
 and detailed route, while every other net gives its guides up, so that the
 router takes only the changed nets. Hold and slew are repaired, if needed,
@@ -485,11 +489,13 @@ and written as its own final database, GDS and netlist in flow variant ``eco``.
 Scan
 ~~~~
 
-``hresp_q`` stays out of scan, so the chains, their lengths and
-``scan_chains.rpt`` are those of 1.2. Its D input and the NAND2 and two NOR2
-in front of it are not observed by a scan capture, and its output is seen only
-at the ``hresp`` port. The other new gates are observed through
-``hreadyout_q``, which is on the ``hclk`` chain.
+``hresp_q`` is a scan flip-flop on the ``hclk`` chain, right after
+``hreadyout_q``, on the same scan enable net. It takes over the link to the
+flip-flop that followed ``hreadyout_q``, so the chain grows from 715 to 716
+flip-flops and the other chains stay as they are. The ECO writes the chain
+report of 1.3 from that of 1.2 with this one change, and the scan shift check
+runs on the ECO's netlist with it. Every new gate is observed through
+``hreadyout_q`` or ``hresp_q``.
 
 Sign-off
 ~~~~~~~~
