@@ -310,6 +310,7 @@ proc overlaps {box other} {
                 && [$box yMax] > [$other yMin] && [$box yMin] < [$other yMax]}]
 }
 set covered 0
+set under_cells {}
 foreach fill $window_fill {
   lassign $fill name master location orient
   set inst [new_cell $name $master]
@@ -324,6 +325,7 @@ foreach fill $window_fill {
     }
   }
   if {$hit} {
+    lappend under_cells [list $master $orient [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     odb::dbInst_destroy $inst
     incr covered
   } else {
@@ -401,12 +403,14 @@ proc mark_changes {} {
 }
 mark_changes
 mark [$hresp_net getName]
+set changed_nets [dict size $reroute]
+
 dict for {name net} $reroute {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco-function: [dict size $reroute] nets changed: [lsort [dict keys $reroute]]"
+puts "eco-function: $changed_nets nets changed: [lsort [dict keys $reroute]]"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_function.rpt
 
 # HOLD AND SLEW ON THE NEW PATHS
@@ -492,23 +496,9 @@ if {[regexp {eco_|hresp} $violators]} {
   fail "slew, capacitance or fanout fails on a new net"
 }
 
-# GUIDES
-# The detailed router lays again every net that has guides, and the routed
-# database keeps those of the first global route on all of them. Each net that
-# keeps its wires gives its guides up, and they are kept here in case the
-# router has to take the net as well.
-set saved_guides [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  set guides {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] \
-      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
-  }
-  dict set saved_guides [$net getName] $guides
-  $net clearGuides
-}
+# ROUTED NETS
+# Every net keeps its guides, so the router may move an untouched wire that
+# stands in the way of a new one. The changed nets have none left to keep.
 set routed_nets 0
 dict for {name net} $reroute {
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
@@ -517,14 +507,14 @@ dict for {name net} $reroute {
   }
   incr routed_nets
 }
-puts "eco-function: $routed_nets nets go to the detailed router"
+puts "eco-function: $routed_nets changed nets go to the detailed router"
 
 # DETAILED ROUTE
 # Pin access is recomputed for every cell, and a pin of an untouched net can
-# come out without an access point (DRT-1231). Such a net loses its wires,
-# gets its guides back, and the route runs again.
+# come out without an access point (DRT-1231). Such a net loses its wires, and
+# the route runs again.
 set drc_report $::env(REPORTS_DIR)/6_0_eco_function_drc.rpt
-set route_args [list -output_drc $drc_report -verbose 1]
+set route_args [list -output_drc $drc_report -verbose 1 -drc_report_iter_step 1]
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args OR_K -or_k 1
@@ -533,6 +523,11 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+# Violations that the router cannot clear stay from the third pass on, so the
+# route stops after 20 passes rather than the router's default of 64.
+if {![env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+  lappend route_args -droute_end_iter 20
+}
 file delete $drc_report
 set attempt 1
 set access_nets {}
@@ -555,15 +550,9 @@ while {[catch {tee -variable route_log [list detailed_route {*}$route_args]} mes
     fail "no net found in $lines"
   }
   foreach net [lsort -unique $nets] {
-    if {![dict exists $saved_guides [$net getName]]} {
-      fail "[$net getName] has no access point and no saved guides"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
-    odb::dbWire_destroy [$net getWire]
-    foreach guide [dict get $saved_guides [$net getName]] {
-      lassign $guide layer via_layer x_min y_min x_max y_max congested
-      odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x_min $y_min $x_max $y_max] $congested
-    }
-    dict unset saved_guides [$net getName]
     lappend access_nets [$net getName]
     puts "eco-function: [$net getName] is routed again for a pin without access (DRT-1231)"
   }
@@ -578,20 +567,55 @@ if {[file exists $drc_report]} {
 }
 puts "eco-function: $markers router violations, [llength $access_nets] untouched nets routed again: $access_nets"
 if {$markers > 0} {
-  fail "the detailed route left $markers violations"
+  orfs_write_db $::env(RESULTS_DIR)/6_0_eco_function_failed.odb
+  fail "the detailed route left $markers violations, kept in 6_0_eco_function_failed.odb"
 }
 if {[check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_function_antennas.log]} {
   fail "the detailed route left antenna violations"
 }
 
 # FILL AND RESULT
-filler_placement -prefix eco_fill_ $::env(FILL_CELLS)
+# The flow's filler placement takes the existing fillers for free space, so
+# the sites that the removed fillers left beside the new cells are filled one
+# site at a time, in the removed filler's Vt.
+set fills 0
+foreach gap $under_cells {
+  lassign $gap master orient x_min y_min x_max y_max
+  regexp {_ASAP7_75t_(\w+)$} $master -> flavour
+  set site_fill [$db findMaster FILLERxp5_ASAP7_75t_$flavour]
+  if {$site_fill eq "NULL"} {
+    fail "no one-site filler for $master"
+  }
+  set step [$site_fill getWidth]
+  if {($x_max - $x_min) % $step != 0} {
+    fail "$master is not a whole number of sites wide"
+  }
+  for {set x $x_min} {$x < $x_max} {incr x $step} {
+    set free 1
+    foreach cell $new_cells {
+      set box [$cell getBBox]
+      if {$x + $step > [$box xMin] && $x < [$box xMax] && $y_max > [$box yMin] && $y_min < [$box yMax]} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      set inst [odb::dbInst_create $block $site_fill eco_fill_$fills]
+      $inst setOrient $orient
+      $inst setLocation $x $y_min
+      $inst setPlacementStatus PLACED
+      incr fills
+    }
+  }
+}
+puts "eco-function: $fills one-site fillers beside the new cells"
 global_connect
 check_placement
 set figures [open $::env(REPORTS_DIR)/6_0_eco_function.txt w]
 puts $figures "cells_added [expr {[llength $new_cells] + $mends}]"
 puts $figures "cells_removed 1 $tie_name"
 puts $figures "fillers_removed $covered"
+puts $figures "fillers_added $fills"
 puts $figures "nets_routed [expr {[dict size $reroute] + [llength $access_nets]}]"
 puts $figures "access_nets [llength $access_nets] $access_nets"
 puts $figures "router_violations $markers"
