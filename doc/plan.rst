@@ -481,9 +481,13 @@ cells are removed and the rest of those put back as they were. The ``hresp`` por
 buffer takes a site within 10 um of its pin, and ``hresp_q`` joins the leaf of
 the ``hclk`` tree that clocks ``hreadyout_q``, so its skew to that register is
 small. The changed nets lose their wires and are routed by incremental global
-and detailed route, while every other net gives its guides up, so that the
-router takes only the changed nets. Hold and slew are repaired, if needed,
-only with new cells on the new paths. The result is extracted at every corner
+and detailed route. Every other net keeps its wires and its guides, so that
+the router can move an untouched wire that stands in the way of a new one.
+With the untouched nets' guides cleared, the router could not move them, and
+on R13's database it stopped at 120 violations beside the new cells. The
+route stops after 20 passes and fails on any violation left. Hold and slew
+are checked on the global route at every corner and repaired, if needed, only
+with new buffers on the new paths. The result is extracted at every corner
 and written as its own final database, GDS and netlist in flow variant ``eco``.
 
 Scan

@@ -148,20 +148,24 @@ closed. 1.0 is not signed off, and 1.1 replaces it.
 The `signoff` command installed on the machine is the project's sign-off, and
 only its SIGNOFF PASS counts as signed off. The flow needs
 OpenROAD-flow-scripts with the asap7 platform (`$FLOW_HOME`), OpenROAD,
-Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
+Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 and
+`patch`.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the locked-file check, model self-test and bad-model check, the test cases against their generator, the unit bench, `signoff` on the RTL and bench with coverage and mutants, the flow through global placement, then side by side the early sign-off run, the floorplan and port-cell checks, the depth check and the bad-input checks |
+| `make ci` | the test command: the locked-file check, model self-test and bad-model check, the test cases against their generator, the unit bench, `signoff` on the RTL and bench with coverage and mutants, the same for the patched copy of release 1.3, the flow through global placement, then side by side the early sign-off run, the floorplan and port-cell checks, the depth check and the bad-input checks |
 | `make place` | synthesis, floorplan and placement into `build/flow/` |
-| `make final` | the flow to GDS (`6_final.gds`), each stage redone only when its inputs' content changes |
-| `make signoff` | a clean rebuild to GDS, then `make signoff-checks` |
-| `make signoff-checks` | the whole `signoff run` and the own checks on the build as it stands; fails short of SIGNOFF PASS |
+| `make final` | the flow to GDS (`6_final.gds`) from `rtl/`, which is the layout of release 1.2; each stage is redone only when its inputs' content changes |
+| `make eco-source` | the patched copy of release 1.3 in `build/eco/source/` (`eco/ahb_error_response.patch` on `rtl/`, `tb/`, `model/`, `tests/` and `design.json`) |
+| `make eco-synth`, `make eco-function` | the copy through the flow's synthesis (variant `eco`), and the functional ECO (`eco/eco_function.tcl`) on the 1.2 database, then the flow's final report and GDS of variant `eco` |
+| `make eco-mutants` | 14 single mutants of the ERROR logic against the bench of 1.3 (about 9 minutes, not in CI) |
+| `make signoff` | a clean rebuild to GDS, the ECO of release 1.3 on it, then `make signoff-checks`; `RELEASE=1.2` stops at the base layout and signs it off with `signoff/barometer_uge.toml` |
+| `make signoff-checks` | the whole `signoff run` (`signoff/barometer_uge_eco.toml` for 1.3) and, beside it, the own checks on the build as it stands; fails short of SIGNOFF PASS |
 | `make handoff` | the hand-off views (GDS, LEF of the L, late and early SS and FF timing views, netlist, SPEF, SDC per mode and corner) in `build/handoff/` |
 | `make check-handoff` | the notch stand-in and pin-side check of the LEF, the SDC read-back and the timing views against the netlist, each shown failing on a bad input |
-| `make picture-place`, `make picture-final` | the placed cells by unit in `runs/img/` |
+| `make picture-place`, `make picture-final`, `make picture-eco-function` | the placed cells by unit in `runs/img/` |
 | `make eco` | the timing ECO by Vt swap on the routed database (`5_4_eco.odb`), which `final` takes |
 | `make eco-route` | the timing ECO with new cells and an incremental detailed route (`5_5_eco_route.odb`, not taken by `final`) |
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases/` |
