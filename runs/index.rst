@@ -28,12 +28,15 @@ R11   58e8838  GDS, signoff +8.7      0.0        5.6  0        0     8,482      
 R12   58e8838* placement    -2.7      -2.9       9.6  n/a      n/a   7,914       60,364  r12_port_buffer_trial.rst
 R13a  fc56d52  clock tree   n/a       n/a        n/a  n/a      n/a   n/a         n/a     r13_port_cells_build.rst
 R13   9cb7a97  GDS, signoff +7.4      0.0        4.0  0        0     8,475       66,179  r13_port_cells_build.rst
+R14   702d519* ECO, signoff +7.4      0.0        2.2  n/a      0     8,477       66,191  r14_eco_function.rst
 ===== ======== ============ ========= ========== ==== ======== ===== =========== ======= ===================================
 
 R08 and R09 (marked *) ran on the flow changes before they were committed in
 3ca809e, R09 without the last three that its record names. R12 (marked *)
 ran on 58e8838 with the uncommitted hook lines that its record gives. R13a, the clock-port buffers, was stopped in global routing after its clock tree
-went over the insertion-delay target, and gave no timing figures. Area is the standard-cell area with taps (macros excluded), and for R01 the
+went over the insertion-delay target, and gave no timing figures. R14 (marked *) is the functional ECO of release 1.3 on R13's database, run
+stage by stage with the ECO script of 702d519, not a clean build; its area and
+cells are R13's with the ECO's 13 cells added and one removed. Area is the standard-cell area with taps (macros excluded), and for R01 the
 synthesized standard-cell area. Cells are the placed instances without the
 macros, and for R01 the synthesized cells. R04r is the R04 database after the
 flow's post-placement setup repair.

@@ -91,7 +91,9 @@ eco_function_pid=$!
 step place make ci-place NUM_CORES="$cores"
 
 # The checks on the placed database read it and write their own logs, so they
-# run side by side.
+# run side by side. They check the base build, which CI has synthesized and
+# placed: with release 1.3's default, the depth check would synthesize the
+# patched copy as well (3.7 more minutes in the CI of eaac2bc).
 declare -A tail_pid tail_start
 for name in early floorplan depth own-checks; do
   case $name in
@@ -100,11 +102,11 @@ for name in early floorplan depth own-checks; do
     depth) target=check-depth ;;
     own-checks) target=check-own-bad ;;
   esac
-  echo "== $name (side by side): make $target NUM_CORES=$cores"
+  echo "== $name (side by side): make $target NUM_CORES=$cores RELEASE=1.2"
   tail_start[$name]=$SECONDS
   {
     status=0
-    make "$target" NUM_CORES="$cores" >"$log_dir/$name.log" 2>&1 || status=$?
+    make "$target" NUM_CORES="$cores" RELEASE=1.2 >"$log_dir/$name.log" 2>&1 || status=$?
     echo $SECONDS >"$log_dir/$name.end"
     exit $status
   } &

@@ -28,6 +28,18 @@ handoff` wrote from it match the netlist within 1.3 ps at every port group
 and both corners (`make check-handoff`), where R11's missed by 13.9 ps on
 `grp_ready`. The record is `runs/r13_port_cells_build.rst`.
 
+Release 1.3 adds the AHB-Lite ERROR response to the register file as a
+functional ECO on the layout of 1.2 (plan, Functional ECO of release 1.3). The
+ECO stage `make eco-function` works on R13's database: run R14 added the 13
+planned cells, removed the `hresp` tie cell, moved no base cell and routed
+with no violation, and `signoff run signoff/barometer_uge_eco.toml` on its
+result passed 28 checks, frozen, equiv and rtl among them, and failed two:
+the ECO's own ceiling on re-laid nets (85 against 40, see below) and the run
+record, which only a `--record` run writes. Release 1.3 is not signed off:
+the clean `make signoff` that builds 1.2, applies the ECO and signs off 1.3
+in one run was not started this time, as it takes about four and a half
+hours. The record is `runs/r14_eco_function.rst`.
+
 ## Targets and results
 
 Figures from R13 (commit 9cb7a97), its sign-off run and the own checks of
@@ -90,10 +102,25 @@ table and its derivation are in `doc/plan.rst`.
   20 minutes asked for. Synthesis and global placement are mostly serial, and
   running the RTL steps beside them slowed them by 25% even at the lowest
   priority (25.6 min on 45c3b42), so they run one after another.
-- The timing ECO with new cells and an incremental detailed route (`make
-  eco-route`) is not on the path to `final`: its one test on R07's database
-  was stopped in the router's third pass, after a pin of an untouched net lost
-  its access point. Hold misses after routing would need it.
+- Release 1.3 is not signed off. Its ECO passed sign-off on R13's database
+  (R14) but for the ECO's ceiling on re-laid nets and the run record, and
+  the one clean `make signoff` that the release needs has not been run. Nor
+  have `make handoff` and `--release` on such a build.
+- The ECO's route re-laid 85 nets, against a ceiling of 40 from the hand
+  count of 28 (`signoff/pending`). The router also moved untouched nets, 32
+  of them clock nets, to clear about 120 M1 and M2 spacing markers that it
+  finds between those wires and the supply shapes of the 1.2 layout. With
+  the untouched nets' guides cleared it cannot move them and stops at 120
+  markers. Why the 1.2 layout shows those markers to the router (sign-off's
+  DRC passes on its windows) is not yet known. Those re-laid roots moved the
+  input delays' reference register on `hclk`, which took hold at FF from
+  +4.0 to +2.2 ps on the same path (`scan_in[7]` to a status copy register).
+- The incremental route is proven on R13's database with every net keeping
+  its guides (R14: no violation after five passes, 35.7 minutes at 10
+  threads and 30.6 GB). The timing ECO `make eco-route`, which clears the
+  untouched nets' guides, is still off the path to `final`: its one test on
+  R07's database stopped in the router's third pass, and it was not run
+  again.
 - The four-state reset check depends on how synthesis maps reset logic.
   Plain Yosys merged the zero-fill reset of `fill_address_q[6]` into
   NOR(q, ~q), which the gates resolve and the simulation does not, so the bad
@@ -105,6 +132,19 @@ table and its derivation are in `doc/plan.rst`.
 - The SRAM has a typical view only, so every timing and power figure that
   involves it is an estimate. Its read data is unknown in test mode.
 - The DRC deck ran on 114 of the die's 570 windows, as the command draws them.
+
+## Release 1.3 (not released)
+
+The change is `eco/ahb_error_response.patch` on a copy of `rtl/`, `tb/`,
+`model/`, `tests/` and `design.json` (`make eco-source`), since `rtl/` stays
+the RTL of release 1.2 and `make final` rebuilds the 1.2 layout from it. The
+patched copy is synthesized by the flow's own steps in variant `eco`, and
+`make eco-function` carries the change into `6_final.odb` of the 1.2 build.
+`signoff/barometer_uge_eco.toml` signs 1.3 off against that netlist, with the
+1.2 database frozen (placement, pins, pin order, outline and clock tree). The
+bench of 1.3 adds the ERROR checks to the `test=settings` run, and
+`make eco-mutants` catches 14 of 14 mutants of the new logic. `make signoff`
+builds and checks 1.3; `make signoff RELEASE=1.2` rebuilds and checks 1.2.
 
 ## Release 1.2
 
@@ -178,7 +218,10 @@ database), `check-xbar`, `check-depth`, `check-vt-share`, `check-xcheck`
 and `check-xcheck-final` (four-state reset runs on the synthesized and the
 final netlist), `check-scan` (shift through every chain of the final netlist)
 `check-clocks` (insertion delay and port-register spread per clock,
-corner and mode) and `check-eco` (the ECO's swap and wire checks). The constraints set no clock-path slew limit, so there is
+corner and mode) and `check-eco` (the ECO's swap and wire checks). With
+`RELEASE=1.3`, the default, the checks of the final database and netlist read
+the ECO's result (variant `eco`) and those of the synthesized netlist the
+patched copy's. The constraints set no clock-path slew limit, so there is
 no clock-slew script.
 
 Documents: `doc/plan.rst` (the specification with floorplan, clocking and
