@@ -150,6 +150,28 @@ former's slot registers and, through the end of a sweep, the pass
 sequencer's state, so it is the one input of the link that the block times
 through logic; the views carry that path as the pin's setup and hold arcs.
 
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 changes one port. ``hresp`` was tied low in release 1.2 and is
+now driven by the register ``hresp_q`` through a BUFx2 at its pin, so the
+timing views gain a clock-to-output arc from ``hclk`` for it (under the AHB
+budget of 1,100 ps) where 1.2 had a constant. Every other port keeps its
+cell and its place, as the ECO adds cells only beside the AHB pins and moves
+no base cell. Nothing else changes at the boundary: the
+outline, the pins and their order, the supply pins and the clock ports are
+those of release 1.2. Inside the block, ``hreadyout`` still comes straight
+from its register, whose next state now also depends on the address decode,
+and the ``hclk`` scan chain is one flip-flop longer (716).
+
+On R14, the ECO on R13's layout (not yet a clean build, see the run
+records), ``hresp`` leaves the block 322.4 ps after the ``hclk`` edge at
+the latest and 277.1 ps at the earliest at SS (185.9 and 160.4 ps at FF), well
+inside its budget. ``make handoff`` and ``make check-handoff`` on that result
+passed: the LEF keeps the notch and every pin on its side, and the views give
+every port group within 1.3 ps of the netlist at both corners, ``hresp`` within
+0.8 ps.
+
 Power
 -----
 

@@ -121,6 +121,11 @@ chain report of 1.3), clocks and eco. ``make check-clocks`` gave a
 51.2 and 51.1 ps). The clock ports stay the known miss of
 ``signoff/pending`` (``core_clk``'s root 91.2 um from its pin).
 
+``make handoff`` and ``make check-handoff`` on the same result passed at
+both corners: every port group's views within 1.3 ps of the netlist,
+``hresp``'s clock-to-output within 0.8 ps (322.4 ps at the latest at SS).
+``make picture-eco-function`` drew ``runs/img/eco-function_units.png``.
+
 What failed or went unchecked
 -----------------------------
 
