@@ -30,7 +30,8 @@ and both corners (`make check-handoff`), where R11's missed by 13.9 ps on
 
 Release 1.3 adds the AHB-Lite ERROR response to the register file as a
 functional ECO on the layout of 1.2 (plan, Functional ECO of release 1.3). The
-ECO stage `make eco-function` works on R13's database: run R14 added the 13
+ECO script of `make eco-function` (`eco/eco_function.tcl`) works on R13's
+database: run R14, with the flow's `run` target, added the 13
 planned cells, removed the `hresp` tie cell, moved no base cell and routed
 with no violation, and `signoff run signoff/barometer_uge_eco.toml` on its
 result passed 28 checks, frozen, equiv and rtl among them, and failed two:
@@ -97,12 +98,18 @@ table and its derivation are in `doc/plan.rst`.
   SS on R13's layout (+0.9 ps at placement), with the long wire on the input
   path rather than between registers; a registered ready with a skid buffer
   would move it there and was not needed for timing.
-- CI takes 24.6 minutes (`.ci/run` on a clean clone of 9ebf64d with an empty
-  HOME: 11 of 11 steps, the RTL steps 4.3 min, synthesis and global placement
-  18.7 min, the checks on the placed database 1.5 min side by side), not the
-  20 minutes asked for. Synthesis and global placement are mostly serial, and
-  running the RTL steps beside them slowed them by 25% even at the lowest
-  priority (25.6 min on 45c3b42), so they run one after another.
+- CI took 24.6 minutes on a clean clone of 9ebf64d (11 of 11 steps, the RTL
+  steps 4.3 min, synthesis and global placement 18.7 min, the checks on the
+  placed database 1.5 min side by side), not the 20 minutes asked for.
+  Synthesis and global placement are mostly serial, and running the RTL
+  steps beside them slowed them by 25% even at the lowest priority (25.6 min
+  on 45c3b42), so they run one after another. With the steps of release 1.3
+  (the patch, its model and cases, and its bench, coverage and mutants beside
+  placement at the lowest priority), CI on a clean clone of eaac2bc with an
+  empty HOME passed 15 of 15 in 28.2 min. The bench of 1.3 added 22 s to
+  placement, and the depth check took 3.7 min more because it synthesized the
+  patched copy as well. CI now checks the base build there (`RELEASE=1.2`).
+  @CI@
 - Release 1.3 is not signed off. Its ECO passed sign-off on R13's database
   (R14) but for the ECO's ceiling on re-laid nets and the run record, and
   the one clean `make signoff` that the release needs has not been run. Nor
