@@ -29,8 +29,14 @@ the 28 changed nets, every net keeping its      175          0 (pass 4)        3
 guides
 =============================================== ============ ================= ===========
 
-With the untouched nets' guides cleared the router cannot move their wires,
-and the violations beside the new cells stay. Laying the neighbours again as
+The first way was run once more to the router's sixth pass, with its report
+kept (``6_0_eco_function_drc.rpt`` of that run). Of the 120 markers left, 4
+are M2 shorts beside the new cells between a changed net and an untouched
+neighbour (``_030826_``, ``_030797_``, ``_008681_``), and 116 lie between
+untouched clock wires and supply shapes across the die, on M1 and M2
+(``clknet_0_u_givens_decomp.input_clk`` 10, ``clknet_0_u_ahb_regs.snapshot_clk``
+7, the lane clock roots, ``delaynet_1_hclk``, ``clknet_0_core_clk``). With the
+untouched nets' guides cleared the router cannot move either kind. Laying the neighbours again as
 well made it worse, since each of them meets other fixed wires. With every
 net keeping its guides the router moves what stands in the way, and reached
 no violation in its fifth pass. The pass that starts the route covers the
@@ -130,9 +136,12 @@ What failed or went unchecked
 -----------------------------
 
 - The ECO's ceiling on re-laid nets (85 against 40) is missed, and why the
-  router finds about 120 spacing markers on the clock wires of the 1.2 layout
-  is not known. Sign-off's DRC passes, but it reads 114 of the die's 570
-  windows.
+  router finds 116 spacing markers on the clock wires of the 1.2 layout is
+  not known. Sign-off's DRC passes, but it reads 114 of the die's 570
+  windows. Keeping the guides of only the nets beside the new cells, and
+  judging only the markers that touch a routed net, would keep the clock
+  wires as they are. That needs the router's markers on the unchanged 1.2
+  database as the reference, and was not tried.
 - None of this comes from a clean ``make signoff``: the base is R13's build,
   and the ECO, the final report and the checks were run stage by stage.
 - ``--record`` was not given, so the record check failed, and no release run

@@ -116,11 +116,14 @@ table and its derivation are in `doc/plan.rst`.
   have `make handoff` and `--release` on such a build.
 - The ECO's route re-laid 85 nets, against a ceiling of 40 from the hand
   count of 28 (`signoff/pending`). The router also moved untouched nets, 32
-  of them clock nets, to clear about 120 M1 and M2 spacing markers that it
-  finds between those wires and the supply shapes of the 1.2 layout. With
-  the untouched nets' guides cleared it cannot move them and stops at 120
-  markers. Why the 1.2 layout shows those markers to the router (sign-off's
-  DRC passes on its windows) is not yet known. Those re-laid roots moved the
+  of them clock nets, to clear 116 M1 and M2 spacing markers that it finds
+  between those wires and the supply shapes of the 1.2 layout, and moved
+  neighbours of the new cells to clear 4 M2 shorts. With the untouched nets'
+  guides cleared it can move neither and stops at 120 markers. Why the 1.2
+  layout shows those 116 markers to the router (sign-off's DRC passes on its
+  windows) is not yet known. Keeping the guides of only the new cells'
+  neighbours, and judging the markers against those of the unchanged 1.2
+  database, was not tried. Those re-laid roots moved the
   input delays' reference register on `hclk`, which took hold at FF from
   +4.0 to +2.2 ps on the same path (`scan_in[7]` to a status copy register).
 - The incremental route is proven on R13's database with every net keeping
