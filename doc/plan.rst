@@ -484,7 +484,10 @@ small. The changed nets lose their wires and are routed by incremental global
 and detailed route. Every other net keeps its wires and its guides, so that
 the router can move an untouched wire that stands in the way of a new one.
 With the untouched nets' guides cleared, the router could not move them, and
-on R13's database it stopped at 120 violations beside the new cells. The
+on R13's database it stopped at 120 markers, 4 of them shorts beside the new
+cells and 116 between untouched clock wires and supply shapes elsewhere.
+Keeping the guides moves those clock wires too, so the route re-lays more
+nets than the hand count (85 in R14). The
 route stops after 20 passes and fails on any violation left. Hold and slew
 are checked on the global route at every corner and repaired, if needed, only
 with new buffers on the new paths. The result is extracted at every corner
