@@ -109,7 +109,9 @@ table and its derivation are in `doc/plan.rst`.
   empty HOME passed 15 of 15 in 28.2 min. The bench of 1.3 added 22 s to
   placement, and the depth check took 3.7 min more because it synthesized the
   patched copy as well. CI now checks the base build there (`RELEASE=1.2`).
-  CI after that change ran beside another route and was not timed alone.
+  CI on a clean clone of a545ba0 with an empty HOME then passed 15 of 15 in
+  25.7 min, with a detailed route of 10 threads beside it for most of that
+  time, so it was not timed alone.
 - Release 1.3 is not signed off. Its ECO passed sign-off on R13's database
   (R14) but for the ECO's ceiling on re-laid nets and the run record, and
   the one clean `make signoff` that the release needs has not been run. Nor
