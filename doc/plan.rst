@@ -483,11 +483,21 @@ the ``hclk`` tree that clocks ``hreadyout_q``, so its skew to that register is
 small. The changed nets lose their wires and are routed by incremental global
 and detailed route. Every other net keeps its wires and its guides, so that
 the router can move an untouched wire that stands in the way of a new one.
-With the untouched nets' guides cleared, the router could not move them, and
-on R13's database it stopped at 120 markers, 4 of them shorts beside the new
-cells and 116 between untouched clock wires and supply shapes elsewhere.
-Keeping the guides moves those clock wires too, so the route re-lays more
-nets than the hand count (85 in R14). The
+The tree's root nets carry the tree builder's non-default rules (the default
+width, twice the default spacing). Read back from the routed 1.2 database, the
+router judged those wires by that spacing against the supply rails and the
+cells' own shapes, found 114 markers on M1 and M2 that the 1.2 route had
+ended without, and re-laid 32 clock nets and some neighbours to clear them
+(85 nets in all in R14). With the untouched nets' guides cleared it could
+move neither those nor the neighbours of 4 shorts beside the new cells, and
+stopped at 120 markers. For the route, the rules of those nets now take the
+default spacing, and their own back after it. The router writes every net
+back, and those nets' segments lose the reference to their rule on the way
+(the DEF then marks them ``TAPER``), so each of their wires is copied before
+the route. A net whose DEF entry after the route differs from the one before
+only by ``TAPER`` gets its copy back; any other difference fails the ECO,
+since such a wire would have been laid at the default spacing, and at the end
+every such entry must equal the one before the route. The
 route stops after 20 passes and fails on any violation left. Hold and slew
 are checked on the global route at every corner and repaired, if needed, only
 with new buffers on the new paths. The result is extracted at every corner

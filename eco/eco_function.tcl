@@ -509,6 +509,105 @@ dict for {name net} $reroute {
 }
 puts "eco-function: $routed_nets changed nets go to the detailed router"
 
+# NON-DEFAULT RULES
+# The tree's root nets carry the tree builder's non-default rules: the default
+# width, twice the default spacing. Read back from the routed 1.2 database, the
+# router judges those wires by that spacing against the supply rails and the
+# cells' own shapes, finds 114 spacing markers on M1 and M2 that the 1.2 route
+# ended without, and re-lays 32 clock nets and their neighbours to clear them
+# (R14). The ECO routes none of those nets, so their rules take the default
+# spacing while the router runs, and their own back after it.
+# The router writes every net back, and those nets' segments then lose the
+# reference to their rule, so that the DEF marks them TAPER while their shapes
+# stay. Each of those nets' wires is therefore copied, unattached, before the
+# route. After it, a net whose DEF entry is unchanged but for TAPER gets its
+# copy back, and any other difference fails the ECO, since such a wire would
+# have been laid at the default spacing. At the end every entry must equal
+# the one before the route.
+proc def_entries {file names} {
+  write_def $file
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  file delete $file
+  set start [string first "\nNETS " $text]
+  set entries [dict create]
+  foreach name $names {
+    set from [string first "\n    - $name " $text $start]
+    if {$from < 0} {
+      fail "$name is not in the DEF of the route"
+    }
+    set to [string first ";\n" $text $from]
+    dict set entries $name [string range $text $from $to]
+  }
+  return $entries
+}
+proc untapered {entry} {
+  regsub -all { TAPERRULE \S+| TAPER} $entry {} entry
+  return $entry
+}
+set rule_copies [dict create]
+set rule_spacings [dict create]
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL"} continue
+  if {[dict exists $reroute [$net getName]]} {
+    fail "[$net getName] changes and has the non-default rule [$rule getName]"
+  }
+  if {[$net getWire] eq "NULL"} {
+    fail "[$net getName] has a non-default rule and no wire"
+  }
+  set copy [odb::dbWire_create $block 0]
+  $copy append [$net getWire]
+  dict set rule_copies [$net getName] $copy
+  if {[dict exists $rule_spacings [$rule getName]]} continue
+  set spacings {}
+  foreach layer [[$db getTech] getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule eq "NULL"} continue
+    lappend spacings $layer_rule [$layer_rule getSpacing]
+    $layer_rule setSpacing [$layer getSpacing]
+  }
+  dict set rule_spacings [$rule getName] $spacings
+}
+set rule_def $::env(OBJECTS_DIR)/6_0_eco_function_rules.def
+set rule_entries [def_entries $rule_def [dict keys $rule_copies]]
+puts "eco-function: [dict size $rule_spacings] non-default rules of [dict size $rule_copies] untouched nets take the default spacing for the route"
+proc restore_rules {} {
+  global block rule_copies rule_spacings rule_entries rule_def
+  dict for {name spacings} $rule_spacings {
+    foreach {layer_rule spacing} $spacings {
+      $layer_rule setSpacing $spacing
+    }
+  }
+  set after [def_entries $rule_def [dict keys $rule_copies]]
+  set moved {}
+  set tapered 0
+  dict for {name copy} $rule_copies {
+    set entry [dict get $after $name]
+    if {$entry eq [dict get $rule_entries $name]} {
+      odb::dbWire_destroy $copy
+      continue
+    }
+    if {[untapered $entry] ne [untapered [dict get $rule_entries $name]]} {
+      lappend moved $name
+      continue
+    }
+    set net [$block findNet $name]
+    odb::dbWire_destroy [$net getWire]
+    $copy attach $net
+    incr tapered
+  }
+  if {$moved ne ""} {
+    fail "the route changed the wires of [llength $moved] nets with a non-default rule: $moved"
+  }
+  if {[def_entries $rule_def [dict keys $rule_copies]] ne $rule_entries} {
+    fail "the wires of the nets with a non-default rule differ from the 1.2 wires after their copies came back"
+  }
+  puts "eco-function: $tapered nets with a non-default rule got their 1.2 wires back, the router had only dropped their rule"
+}
+
 # DETAILED ROUTE
 # Pin access is recomputed for every cell, and a pin of an untouched net can
 # come out without an access point (DRT-1231). Such a net loses its wires, and
@@ -558,6 +657,7 @@ while {[catch {tee -variable route_log [list detailed_route {*}$route_args]} mes
   }
   incr attempt
 }
+restore_rules
 if {![design_is_routed]} {
   fail "unrouted nets after the detailed route"
 }
