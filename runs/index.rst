@@ -29,6 +29,8 @@ R12   58e8838* placement    -2.7      -2.9       9.6  n/a      n/a   7,914      
 R13a  fc56d52  clock tree   n/a       n/a        n/a  n/a      n/a   n/a         n/a     r13_port_cells_build.rst
 R13   9cb7a97  GDS, signoff +7.4      0.0        4.0  0        0     8,475       66,179  r13_port_cells_build.rst
 R14   702d519* ECO, signoff +7.4      0.0        2.2  n/a      0     8,477       66,191  r14_eco_function.rst
+R15   3b78f7d* GDS, ECO,    +7.4      0.0        1.8  0        0     8,477       66,191  r15_release13_build.rst
+               signoff
 ===== ======== ============ ========= ========== ==== ======== ===== =========== ======= ===================================
 
 R08 and R09 (marked *) ran on the flow changes before they were committed in
@@ -36,7 +38,11 @@ R08 and R09 (marked *) ran on the flow changes before they were committed in
 ran on 58e8838 with the uncommitted hook lines that its record gives. R13a, the clock-port buffers, was stopped in global routing after its clock tree
 went over the insertion-delay target, and gave no timing figures. R14 (marked *) is the functional ECO of release 1.3 on R13's database, run
 stage by stage with the ECO script of 702d519, not a clean build; its area and
-cells are R13's with the ECO's 13 cells added and one removed. Area is the standard-cell area with taps (macros excluded), and for R01 the
+cells are R13's with the ECO's 13 cells added and one removed. R15 (marked *)
+built release 1.2 from an empty folder with ``make final`` at 1a82f01 and ran
+``make signoff-checks`` at 3b78f7d in the same folder, whose 1.2 stages were
+up to date by their hashes; its base equals R13's, so its area and cells are
+R14's. Area is the standard-cell area with taps (macros excluded), and for R01 the
 synthesized standard-cell area. Cells are the placed instances without the
 macros, and for R01 the synthesized cells. R04r is the R04 database after the
 flow's post-placement setup repair.

@@ -44,6 +44,43 @@ whole die and takes most of the time, as in a full route. ``make eco-route``
 of the timing ECO clears the guides in the first way. Its stop on R07 at 184
 violations looks alike, but it was not run again.
 
+Two more ways followed in the next session, on the same start database and
+the same placement, each with every net keeping its guides. All 114 spacing
+markers of the first way involve one of the 38 nets that carry the tree
+builder's non-default rules (the default width, twice the default spacing):
+the roots of both trees, the ``delaynet_*`` nets and the gated clocks of the
+lanes, the crossbar, the decompressor and the register file. The markers' gaps
+meet the default spacing and not the double one.
+
+=============================================== ============ ================= ===========
+Nets that the router may lay                    Pass 0       Last pass         Route time
+=============================================== ============ ================= ===========
+every net keeping its guides, the 38 untouched  79           0 (pass 5)        32.1 min
+nets' rules taken off for the route and put
+back after it
+every net keeping its guides, the 14 rules      79           0 (pass 4)        14.4 min
+taking the default spacing for the route and
+their own back after it
+=============================================== ============ ================= ===========
+
+The first of these left every clock wire where it was, but the router wrote
+the 38 nets back without their rule: their DEF entries came out with
+``TAPER`` on the segments that had carried it, and ``signoff run --only
+frozen`` on that database counted 72 nets re-laid. Besides the 28 nets of the
+plan and the 38 rule nets, it re-laid 6 neighbours of the new cells. The
+second way keeps the rules on the nets and lowers their spacing only while
+the router runs. Its first run stopped on the ECO's own guard, which compared
+a count of each rule net's wire data and found all 38 changed; a run with the
+guard on DEF entries found the same, and a comparison of the two DEFs it kept
+showed that all 38 differ only by ``TAPER``, again. The script now copies
+each rule net's wire before the route and attaches the copy again after it
+when the entries differ by ``TAPER`` alone; any other difference fails. That
+guard was seen to fail on a bad input: with the wire of ``clknet_0_hclk``
+destroyed before it, it stopped the ECO and named that net and no other. The
+copy-back itself was proven on R13's database (38 wires copied, destroyed and
+attached again gave DEF entries equal to the originals); its first use after a
+route is the clean build of release 1.3.
+
 The first complete run then stopped after the route, because the flow's
 filler placement took the existing fillers for free space and placed 3,040
 more over them (DPL-0033). The sites that the removed fillers leave beside the

@@ -17,7 +17,7 @@ the notch of the transmit beamformer empty at the upper right.
 
 ## Status
 
-The block is signed off at commit 9cb7a97. Run R13 built it there with
+Release 1.2 is signed off at commit 9cb7a97. Run R13 built it there with
 `make signoff NUM_CORES=10 SIGNOFF_ARGS=--record` from an empty build folder
 on a clean checkout, without a stop (21:21 to 00:46 UTC), and its sign-off
 call gave `SIGNOFF PASS barometer_uge: 28 passed; not applicable: frozen,
@@ -29,23 +29,30 @@ and both corners (`make check-handoff`), where R11's missed by 13.9 ps on
 `grp_ready`. The record is `runs/r13_port_cells_build.rst`.
 
 Release 1.3 adds the AHB-Lite ERROR response to the register file as a
-functional ECO on the layout of 1.2 (plan, Functional ECO of release 1.3). The
-ECO script of `make eco-function` (`eco/eco_function.tcl`) works on R13's
-database: run R14, with the flow's `run` target, added the 13
-planned cells, removed the `hresp` tie cell, moved no base cell and routed
-with no violation, and `signoff run signoff/barometer_uge_eco.toml` on its
-result passed 28 checks, frozen, equiv and rtl among them, and failed two:
-the ECO's own ceiling on re-laid nets (85 against 40, see below) and the run
-record, which only a `--record` run writes. Every own check of release 1.3
-and `make check-handoff` passed on it. Release 1.3 is not signed off:
-the clean `make signoff` that builds 1.2, applies the ECO and signs off 1.3
-in one run was not started this time, as it takes about four and a half
-hours. The record is `runs/r14_eco_function.rst`.
+functional ECO on the layout of 1.2 (plan, Functional ECO of release 1.3).
+Run R15 built 1.2 from an empty build folder (`make final` at 1a82f01, the
+same layout as R13) and applied the ECO of 3b78f7d to it with `make
+signoff-checks NUM_CORES=10 SIGNOFF_ARGS=--record`, which found the 1.2
+stages up to date by their content hashes (3b78f7d changed only the ECO
+script and the plan). The ECO added the 13 planned cells, removed the `hresp`
+tie cell, moved no base cell and re-laid 32 nets, within its ceiling of 40.
+The sign-off call passed 28 checks, frozen, equiv, rtl, slack, drc and lvs
+among them, and failed only goals, because the pending row of the re-laid
+nets had nothing left to hold; that row is gone at 9cf8f8e, which also holds
+R15's record row. Every own check of release 1.3 passed. `signoff run
+signoff/barometer_uge_eco.toml --release` on R15's build at 9cf8f8e gave
+`SIGNOFF PASS barometer_uge_eco: 30 passed; not applicable: antenna,
+rebuilt, levels, faults` (`runs/r15_release.txt`).
+The record is `runs/r15_release13_build.rst`. One uninterrupted `make
+signoff` at a single commit, whose own sign-off call passes, has not been
+run for 1.3: R15's base was built at the commit before the ECO's route
+changed, and its own sign-off call still had the pending row.
 
 ## Targets and results
 
-Figures from R13 (commit 9cb7a97), its sign-off run and the own checks of
-`make signoff`, and `make check-handoff` on the same build.
+Figures of release 1.2 from R13 (commit 9cb7a97), its sign-off run and the
+own checks of `make signoff`, and `make check-handoff` on the same build.
+Those of release 1.3 (R15) are in its section below.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -111,29 +118,28 @@ table and its derivation are in `doc/plan.rst`.
   patched copy as well. CI now checks the base build there (`RELEASE=1.2`).
   CI on a clean clone of a545ba0 with an empty HOME then passed 15 of 15 in
   25.7 min, with a detailed route of 10 threads beside it for most of that
-  time, so it was not timed alone.
-- Release 1.3 is not signed off. Its ECO passed sign-off on R13's database
-  (R14) but for the ECO's ceiling on re-laid nets and the run record, and
-  the one clean `make signoff` that the release needs has not been run. Nor
-  have `make handoff` and `--release` on such a build.
-- The ECO's route re-laid 85 nets, against a ceiling of 40 from the hand
-  count of 28 (`signoff/pending`). The router also moved untouched nets, 32
-  of them clock nets, to clear 116 M1 and M2 spacing markers that it finds
-  between those wires and the supply shapes of the 1.2 layout, and moved
-  neighbours of the new cells to clear 4 M2 shorts. With the untouched nets'
-  guides cleared it can move neither and stops at 120 markers. Why the 1.2
-  layout shows those 116 markers to the router (sign-off's DRC passes on its
-  windows) is not yet known. Keeping the guides of only the new cells'
-  neighbours, and judging the markers against those of the unchanged 1.2
-  database, was not tried. Those re-laid roots moved the
-  input delays' reference register on `hclk`, which took hold at FF from
-  +4.0 to +2.2 ps on the same path (`scan_in[7]` to a status copy register).
-- The incremental route is proven on R13's database with every net keeping
-  its guides (R14: no violation after five passes, 35.7 minutes at 10
-  threads and 30.6 GB). The timing ECO `make eco-route`, which clears the
-  untouched nets' guides, is still off the path to `final`: its one test on
-  R07's database stopped in the router's third pass, and it was not run
-  again.
+  time, and on a clean clone of 3b78f7d in 31.5 min at the lowest priority
+  beside R15's ECO and sign-off call, so neither was timed alone.
+- Hold at FF on release 1.3 is +1.8 ps (R15), against +4.0 ps on 1.2 (R13),
+  on the same path (`scan_in[7]` to the status copy register
+  `u_ahb_regs.copy_q[57]`). The ECO left every clock wire of 1.2 in place.
+  The input delays of `hclk` count from the register that sign-off's
+  `at_mean_arrival` picks for the clock, and with `hresp_q` as one more
+  `hclk` register that is `copy_q[110]` at 109.3 ps rather than
+  `cfg_priority[33]` at 111.5 ps (the two runs' FF hold reports), so the data
+  arrives 2.2 ps earlier against the same capture clock. It is met, with 2.2
+  ps less margin for a top than 1.2 gives.
+- The ECO's route keeps the clock nets of 1.2 by giving their non-default
+  rules the default spacing while the router runs and attaching copies of
+  their 1.2 wires after it. The router judged those wires by the doubled
+  spacing against supply shapes and cells (116 markers) although the 1.2
+  route ended without any; why is not known. The wires that come back were
+  laid by the 1.2 route under their rule, and sign-off's routing check holds
+  nets with a non-default rule to the LEF's spacing, not to the rule's.
+- The timing ECO `make eco-route`, which clears the untouched nets' guides,
+  is still off the path to `final`: its one test on R07's database stopped in
+  the router's third pass, and it has neither the rule handling of the
+  functional ECO nor a run since.
 - The four-state reset check depends on how synthesis maps reset logic.
   Plain Yosys merged the zero-fill reset of `fill_address_q[6]` into
   NOR(q, ~q), which the gates resolve and the simulation does not, so the bad
@@ -146,7 +152,16 @@ table and its derivation are in `doc/plan.rst`.
   involves it is an estimate. Its read data is unknown in test mode.
 - The DRC deck ran on 114 of the die's 570 windows, as the command draws them.
 
-## Release 1.3 (not released)
+## Release 1.3
+
+Release 1.3 is commit 9cf8f8e: the ECO of 3b78f7d on the layout of release
+1.2 as R15 built it, the hand-off views that `make handoff` wrote from R15's
+build (GDS, LEF of the L, late and early timing views at SS and FF, netlist,
+SPEF, SDC per mode and corner), and the records in `runs/`. Its `--release`
+run gave SIGNOFF PASS with frozen, equiv and rtl among the 30 checks passed
+(`runs/r15_release.txt`). The build was not one uninterrupted `make
+signoff` (see Status), so the release is signed off by that run and not yet
+by a clean `make signoff` of its own.
 
 The change is `eco/ahb_error_response.patch` on a copy of `rtl/`, `tb/`,
 `model/`, `tests/` and `design.json` (`make eco-source`), since `rtl/` stays
@@ -159,6 +174,20 @@ bench of 1.3 adds the ERROR checks to the `test=settings` run, and
 `make eco-mutants` catches 14 of 14 mutants of the new logic. `make signoff`
 builds and checks 1.3; `make signoff RELEASE=1.2` rebuilds and checks 1.2.
 
+R15's figures for release 1.3, from its sign-off call and own checks (1.2's
+are R13's, in the table above):
+
+| Target | Specification | Measured (R15) | Source |
+|---|---|---|---|
+| ECO: base cells moved, cells added, nets re-laid | 0, at most 20, at most 40 (plan) | 0, 13, 32 | sign-off frozen, goals |
+| Setup at SS, 833 ps, extracted | met | +7.4 ps | sign-off slack |
+| Hold at SS, TT and FF, extracted | met | +1.8 ps (FF), +8.8 ps (TT), +13.1 ps (SS) | sign-off slack |
+| Static IR drop | at most 3% per rail | 0.76% VDD, 0.74% VSS; 83.7 mW at TT on the workload | sign-off ir, power |
+| Routing, DRC (kit deck) | no violation; no class beyond a stock block's | 0 shorts, 0 opens, 0 violations; DRC passed on 114 of 570 windows | sign-off routing, drc |
+| Scan shift | every chain shifts | 8 of 8 chains, 6,880 flops (`hclk` chain 716) | `make check-scan` |
+| Port-register clock spread (`core_clk`) | at most 60 ps (plan) | 51.2 ps at SS, 51.1 ps at FF | `make check-clocks` |
+| SLVT share of cells | at most 28% | 11.0% of 60,168 cells | `make check-vt-share` |
+
 ## Release 1.2
 
 Release 1.2 is commit 74faeba: the RTL, constraints and flow of R13
@@ -170,7 +199,9 @@ in `runs/`. `make check-handoff` passed on those views at every port group
 and both corners, each difference from the netlist within 1.3 ps.
 `signoff run signoff/barometer_uge.toml --release` on R13's build at 74faeba
 gave `SIGNOFF PASS barometer_uge: 29 passed; not applicable: frozen, antenna,
-rebuilt, levels, faults` (`runs/r13_release.txt`). Release 1.2 is signed off.
+rebuilt, levels, faults` (`runs/r13_release.txt`). Release 1.2 is signed
+off and is the previous signed-off release; 1.3 replaces it, and `make
+signoff RELEASE=1.2` rebuilds and checks it.
 
 ## Release 1.1
 
