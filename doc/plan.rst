@@ -489,7 +489,7 @@ router judged those wires by that spacing against the supply rails and the
 cells' own shapes, found 114 markers on M1 and M2 that the 1.2 route had
 ended without, and re-laid 32 clock nets and some neighbours to clear them
 (85 nets in all in R14). With the untouched nets' guides cleared it could
-move neither those nor the neighbours of 4 shorts beside the new cells, and
+move neither those nor the neighbours of 6 shorts beside the new cells, and
 stopped at 120 markers. For the route, the rules of those nets now take the
 default spacing, and their own back after it. The router writes every net
 back, and those nets' segments lose the reference to their rule on the way

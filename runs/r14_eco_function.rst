@@ -30,10 +30,12 @@ guides
 =============================================== ============ ================= ===========
 
 The first way was run once more to the router's sixth pass, with its report
-kept (``6_0_eco_function_drc.rpt`` of that run). Of the 120 markers left, 4
-are M2 shorts beside the new cells between a changed net and an untouched
-neighbour (``_030826_``, ``_030797_``, ``_008681_``), and 116 lie between
-untouched clock wires and supply shapes across the die, on M1 and M2
+kept (``6_0_eco_function_drc.rpt`` of that run). Of the 120 markers left, 6
+are M2 shorts beside the new cells between a changed net or cell and an
+untouched neighbour (``_030826_``, ``_030797_``, ``_008681_``, ``_031111_``),
+and 114 are spacing markers between untouched clock wires and supply shapes
+or cells across the die, on M1 and M2 (a first reading of the report had
+counted 4 and 116)
 (``clknet_0_u_givens_decomp.input_clk`` 10, ``clknet_0_u_ahb_regs.snapshot_clk``
 7, the lane clock roots, ``delaynet_1_hclk``, ``clknet_0_core_clk``). With the
 untouched nets' guides cleared the router cannot move either kind. Laying the neighbours again as
@@ -44,7 +46,7 @@ whole die and takes most of the time, as in a full route. ``make eco-route``
 of the timing ECO clears the guides in the first way. Its stop on R07 at 184
 violations looks alike, but it was not run again.
 
-Two more ways followed in the next session, on the same start database and
+Two more ways followed, on the same start database and
 the same placement, each with every net keeping its guides. All 114 spacing
 markers of the first way involve one of the 38 nets that carry the tree
 builder's non-default rules (the default width, twice the default spacing):
@@ -173,8 +175,8 @@ What failed or went unchecked
 -----------------------------
 
 - The ECO's ceiling on re-laid nets (85 against 40) is missed, and why the
-  router finds 116 spacing markers on the clock wires of the 1.2 layout is
-  not known. Sign-off's DRC passes, but it reads 114 of the die's 570
+  router finds 114 spacing markers on the clock wires of the 1.2 layout is
+  not known; the two later ways above work round it. Sign-off's DRC passes, but it reads 114 of the die's 570
   windows. Keeping the guides of only the nets beside the new cells, and
   judging only the markers that touch a routed net, would keep the clock
   wires as they are. That needs the router's markers on the unchanged 1.2

@@ -129,7 +129,7 @@ What failed or went unchecked
   signoff-checks`` failed on the pending row that its own result made stale;
   the ``--release`` run at 9cf8f8e passed.
 - Hold at FF lost 2.2 ps against R13 (+1.8 against +4.0 ps) through the
-  choice of the input delays' reference register by the sign-off SDC helper,
+  choice of the input delays' reference register by sign-off's at_mean_arrival,
   not through a moved wire, as the two runs' FF hold reports show. It is met.
 - Why the router judges the 1.2 clock wires by their rule's doubled spacing
   against supply shapes, when the 1.2 route ended without those markers, is

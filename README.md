@@ -132,7 +132,7 @@ table and its derivation are in `doc/plan.rst`.
 - The ECO's route keeps the clock nets of 1.2 by giving their non-default
   rules the default spacing while the router runs and attaching copies of
   their 1.2 wires after it. The router judged those wires by the doubled
-  spacing against supply shapes and cells (116 markers) although the 1.2
+  spacing against supply shapes and cells (114 markers) although the 1.2
   route ended without any; why is not known. The wires that come back were
   laid by the 1.2 route under their rule, and sign-off's routing check holds
   nets with a non-default rule to the LEF's spacing, not to the rule's.
