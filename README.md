@@ -119,7 +119,10 @@ table and its derivation are in `doc/plan.rst`.
   CI on a clean clone of a545ba0 with an empty HOME then passed 15 of 15 in
   25.7 min, with a detailed route of 10 threads beside it for most of that
   time, and on a clean clone of 3b78f7d in 31.5 min at the lowest priority
-  beside R15's ECO and sign-off call, so neither was timed alone.
+  beside R15's ECO and sign-off call, so neither was timed alone. Alone, on
+  a clean clone of 4ee3a82 with an empty HOME, it passed 15 of 15 in 27.7
+  min (placement 21.0 min, the bench, coverage and mutants of 1.3 beside it
+  10.4 min).
 - Hold at FF on release 1.3 is +1.8 ps (R15), against +4.0 ps on 1.2 (R13),
   on the same path (`scan_in[7]` to the status copy register
   `u_ahb_regs.copy_q[57]`). The ECO left every clock wire of 1.2 in place.
