@@ -164,12 +164,14 @@ those of release 1.2. Inside the block, ``hreadyout`` still comes straight
 from its register, whose next state now also depends on the address decode,
 and the ``hclk`` scan chain is one flip-flop longer (716).
 
-On R15, the build of release 1.3, ``hresp`` leaves the block 322.0 ps after
-the ``hclk`` edge at the latest and 276.7 ps at the earliest at SS (185.7 and
-160.2 ps at FF), well inside its budget. ``make handoff`` and ``make
-check-handoff`` on that build passed: the LEF keeps the notch and every pin on
-its side, and the views give every port group within 1.3 ps of the netlist at
-both corners, ``hresp`` within 0.8 ps.
+On R15, the first build of release 1.3, ``hresp`` leaves the block 322.0 ps
+after the ``hclk`` edge at the latest and 276.7 ps at the earliest at SS
+(185.7 and 160.2 ps at FF), well inside its budget. R16, the clean ``make
+signoff`` that signed 1.3 off, gave the same netlist and wires, and its arc
+was not measured again. ``make handoff`` and ``make check-handoff`` on R16's
+build passed: the LEF keeps the notch and every pin on its side, and the
+views give every port group within 1.3 ps of the netlist at both corners,
+``hresp`` within 0.8 ps, in tables equal to R15's.
 
 Power
 -----

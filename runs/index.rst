@@ -31,6 +31,8 @@ R13   9cb7a97  GDS, signoff +7.4      0.0        4.0  0        0     8,475      
 R14   702d519* ECO, signoff +7.4      0.0        2.2  n/a      0     8,477       66,191  r14_eco_function.rst
 R15   3b78f7d* GDS, ECO,    +7.4      0.0        1.8  0        0     8,477       66,191  r15_release13_build.rst
                signoff
+R16   ed61376  GDS, ECO,    +7.4      0.0        1.8  0        0     8,477       66,191  r16_release13_signoff.rst
+               signoff
 ===== ======== ============ ========= ========== ==== ======== ===== =========== ======= ===================================
 
 R08 and R09 (marked *) ran on the flow changes before they were committed in
@@ -42,7 +44,9 @@ cells are R13's with the ECO's 13 cells added and one removed. R15 (marked *)
 built release 1.2 from an empty folder with ``make final`` at 1a82f01 and ran
 ``make signoff-checks`` at 3b78f7d in the same folder, whose 1.2 stages were
 up to date by their hashes; its base equals R13's, so its area and cells are
-R14's. Area is the standard-cell area with taps (macros excluded), and for R01 the
+R14's. R16 is one ``make signoff`` at ed61376 from an empty folder; its
+base and ECO DEF files and netlists equal R15's byte for byte, so its area
+and cells are R15's. Area is the standard-cell area with taps (macros excluded), and for R01 the
 synthesized standard-cell area. Cells are the placed instances without the
 macros, and for R01 the synthesized cells. R04r is the R04 database after the
 flow's post-placement setup repair.

@@ -17,42 +17,37 @@ the notch of the transmit beamformer empty at the upper right.
 
 ## Status
 
-Release 1.2 is signed off at commit 9cb7a97. Run R13 built it there with
-`make signoff NUM_CORES=10 SIGNOFF_ARGS=--record` from an empty build folder
-on a clean checkout, without a stop (21:21 to 00:46 UTC), and its sign-off
-call gave `SIGNOFF PASS barometer_uge: 28 passed; not applicable: frozen,
-antenna, rebuilt, levels, faults, record`. Every own check of the target
-passed. R13 is the first build that holds every port cell within 10 um of its
-pin (the clock ports excepted, see below): the timing views that `make
-handoff` wrote from it match the netlist within 1.3 ps at every port group
-and both corners (`make check-handoff`), where R11's missed by 13.9 ps on
-`grp_ready`. The record is `runs/r13_port_cells_build.rst`.
+Release 1.3 is signed off. Run R16 built it with one `make signoff
+NUM_CORES=10` at commit ed61376, from an empty build folder on a clean
+checkout, without a stop (14:53 to 18:02 UTC): it rebuilt release 1.2 from
+the committed sources, carried the AHB-Lite ERROR response into 1.2's routed
+database as a functional ECO (plan, Functional ECO of release 1.3), and its
+sign-off call gave `SIGNOFF PASS barometer_uge_eco: 30 passed; not
+applicable: antenna, rebuilt, levels, faults`, with frozen, equiv, rtl and
+record among the passed checks. Every own check of the target passed. The
+ECO added the 13 planned cells, removed the `hresp` tie cell, moved no base
+cell and re-laid 32 nets, within its ceiling of 40; its incremental route
+ended with no violation after four passes. R16's DEF files and netlists, and
+every sign-off figure but the bench's wall time, equal those of R15, which
+had built the same releases in two commands at two commits. `make handoff`
+and `make check-handoff` passed on R16's build, and `signoff run
+signoff/barometer_uge_eco.toml --release` on it gave SIGNOFF PASS (30
+passed). The record is `runs/r16_release13_signoff.rst`.
 
-Release 1.3 adds the AHB-Lite ERROR response to the register file as a
-functional ECO on the layout of 1.2 (plan, Functional ECO of release 1.3).
-Run R15 built 1.2 from an empty build folder (`make final` at 1a82f01, the
-same layout as R13) and applied the ECO of 3b78f7d to it with `make
-signoff-checks NUM_CORES=10 SIGNOFF_ARGS=--record`, which found the 1.2
-stages up to date by their content hashes (3b78f7d changed only the ECO
-script and the plan). The ECO added the 13 planned cells, removed the `hresp`
-tie cell, moved no base cell and re-laid 32 nets, within its ceiling of 40.
-The sign-off call passed 28 checks, frozen, equiv, rtl, slack, drc and lvs
-among them, and failed only goals, because the pending row of the re-laid
-nets had nothing left to hold; that row is gone at 9cf8f8e, which also holds
-R15's record row. Every own check of release 1.3 passed. `signoff run
-signoff/barometer_uge_eco.toml --release` on R15's build at 9cf8f8e gave
-`SIGNOFF PASS barometer_uge_eco: 30 passed; not applicable: antenna,
-rebuilt, levels, faults` (`runs/r15_release.txt`).
-The record is `runs/r15_release13_build.rst`. One uninterrupted `make
-signoff` at a single commit, whose own sign-off call passes, has not been
-run for 1.3: R15's base was built at the commit before the ECO's route
-changed, and its own sign-off call still had the pending row.
+Release 1.2, the layout that 1.3 starts from, is signed off by run R13 at
+commit 9cb7a97 (`make signoff NUM_CORES=10 SIGNOFF_ARGS=--record` from an
+empty build folder on a clean checkout, `SIGNOFF PASS barometer_uge: 28
+passed`, every own check passing; `runs/r13_port_cells_build.rst`). R13 is
+the first build that holds every port cell within 10 um of its pin (the
+clock ports excepted, see below): the timing views that `make handoff` wrote
+from it match the netlist within 1.3 ps at every port group and both corners
+(`make check-handoff`), where R11's missed by 13.9 ps on `grp_ready`.
 
 ## Targets and results
 
 Figures of release 1.2 from R13 (commit 9cb7a97), its sign-off run and the
 own checks of `make signoff`, and `make check-handoff` on the same build.
-Those of release 1.3 (R15) are in its section below.
+Those of release 1.3 (R16) are in its section below.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -105,25 +100,22 @@ table and its derivation are in `doc/plan.rst`.
   SS on R13's layout (+0.9 ps at placement), with the long wire on the input
   path rather than between registers; a registered ready with a skid buffer
   would move it there and was not needed for timing.
-- CI took 24.6 minutes on a clean clone of 9ebf64d (11 of 11 steps, the RTL
-  steps 4.3 min, synthesis and global placement 18.7 min, the checks on the
-  placed database 1.5 min side by side), not the 20 minutes asked for.
-  Synthesis and global placement are mostly serial, and running the RTL
-  steps beside them slowed them by 25% even at the lowest priority (25.6 min
-  on 45c3b42), so they run one after another. With the steps of release 1.3
-  (the patch, its model and cases, and its bench, coverage and mutants beside
-  placement at the lowest priority), CI on a clean clone of eaac2bc with an
-  empty HOME passed 15 of 15 in 28.2 min. The bench of 1.3 added 22 s to
-  placement, and the depth check took 3.7 min more because it synthesized the
-  patched copy as well. CI now checks the base build there (`RELEASE=1.2`).
-  CI on a clean clone of a545ba0 with an empty HOME then passed 15 of 15 in
-  25.7 min, with a detailed route of 10 threads beside it for most of that
-  time, and on a clean clone of 3b78f7d in 31.5 min at the lowest priority
-  beside R15's ECO and sign-off call, so neither was timed alone. Alone, on
-  a clean clone of 4ee3a82 with an empty HOME, it passed 15 of 15 in 27.7
-  min (placement 21.0 min, the bench, coverage and mutants of 1.3 beside it
-  10.4 min).
-- Hold at FF on release 1.3 is +1.8 ps (R15), against +4.0 ps on 1.2 (R13),
+- CI is slower than asked. It took 24.6 minutes on a clean clone of 9ebf64d,
+  the last CI of release 1.2 (11 of 11 steps: the RTL steps 4.3 min,
+  synthesis and global placement 18.7 min, the checks on the placed database
+  1.5 min side by side), not the 20 minutes asked for: synthesis and global
+  placement are mostly serial, and running the RTL steps beside them slowed
+  them by 25% even at the lowest priority (25.6 min on 45c3b42), so they run
+  one after another. Release 1.3 adds the patch, its model and cases (about
+  5 s), and its bench, coverage and mutants, which run beside placement at
+  the lowest priority on four jobs. Alone, on a clean clone of 4ee3a82 with
+  an empty HOME, CI passed 15 of 15 in 27.7 min, 3.1 min over 9ebf64d and
+  more than the minute or two that release 1.3 may add: placement took 1,263
+  s against 1,121 s, the 1.2 bench 263 s against 241 s, and the 1.3 bench
+  625 s beside placement. On a545ba0, with the same steps and a detailed
+  route beside it, placement took 1,143 s (25.7 min in all), so how much of
+  the 142 s the bench of 1.3 costs placement is not settled by these runs.
+- Hold at FF on release 1.3 is +1.8 ps (R15, R16), against +4.0 ps on 1.2 (R13),
   on the same path (`scan_in[7]` to the status copy register
   `u_ahb_regs.copy_q[57]`). The ECO left every clock wire of 1.2 in place.
   The input delays of `hclk` count from the register that sign-off's
@@ -139,6 +131,10 @@ table and its derivation are in `doc/plan.rst`.
   route ended without any; why is not known. The wires that come back were
   laid by the 1.2 route under their rule, and sign-off's routing check holds
   nets with a non-default rule to the LEF's spacing, not to the rule's.
+- The functional ECO's incremental route is proven on the layout of 1.2: in
+  R15 and again in R16's clean `make signoff` it ended with no violation
+  after four passes, re-laid 32 nets and left every untouched net's pin
+  access as it was (no DRT-1231).
 - The timing ECO `make eco-route`, which clears the untouched nets' guides,
   is still off the path to `final`: its one test on R07's database stopped in
   the router's third pass, and it has neither the rule handling of the
@@ -157,14 +153,19 @@ table and its derivation are in `doc/plan.rst`.
 
 ## Release 1.3
 
-Release 1.3 is commit 9cf8f8e: the ECO of 3b78f7d on the layout of release
-1.2 as R15 built it, the hand-off views that `make handoff` wrote from R15's
-build (GDS, LEF of the L, late and early timing views at SS and FF, netlist,
-SPEF, SDC per mode and corner), and the records in `runs/`. Its `--release`
-run gave SIGNOFF PASS with frozen, equiv and rtl among the 30 checks passed
-(`runs/r15_release.txt`). The build was not one uninterrupted `make
-signoff` (see Status), so the release is signed off by that run and not yet
-by a clean `make signoff` of its own.
+Release 1.3 is the RTL, constraints, flow and ECO of R16 (ed61376), the hand-off views
+that `make handoff` wrote from R16's build (GDS, LEF of the L, late and early
+timing views at SS and FF, netlist, SPEF, SDC per mode and corner), and the
+records in `runs/`. R16's `make signoff` gave SIGNOFF PASS with frozen,
+equiv and rtl among the 30 checks passed (`runs/r16_signoff.txt`), and
+`signoff run signoff/barometer_uge_eco.toml --release` on R16's build at
+ed61376 gave `SIGNOFF PASS barometer_uge_eco: 30 passed; not applicable:
+antenna, rebuilt, levels, faults` (`runs/r16_release.txt`). `make
+check-handoff` passed on those views, every port group within 1.26 ps of
+the netlist at SS and 0.88 ps at FF. Release 1.3 is signed off and replaces
+1.2. Release 1.3 was first built by R15, in two commands at two commits
+(`runs/r15_release13_build.rst`); R16 built it again, equal to R15's, from
+one clean `make signoff`.
 
 The change is `eco/ahb_error_response.patch` on a copy of `rtl/`, `tb/`,
 `model/`, `tests/` and `design.json` (`make eco-source`), since `rtl/` stays
@@ -177,12 +178,13 @@ bench of 1.3 adds the ERROR checks to the `test=settings` run, and
 `make eco-mutants` catches 14 of 14 mutants of the new logic. `make signoff`
 builds and checks 1.3; `make signoff RELEASE=1.2` rebuilds and checks 1.2.
 
-R15's figures for release 1.3, from its sign-off call and own checks (1.2's
+R16's figures for release 1.3, from its sign-off call and own checks (1.2's
 are R13's, in the table above):
 
-| Target | Specification | Measured (R15) | Source |
+| Target | Specification | Measured (R16) | Source |
 |---|---|---|---|
 | ECO: base cells moved, cells added, nets re-laid | 0, at most 20, at most 40 (plan) | 0, 13, 32 | sign-off frozen, goals |
+| ECO: incremental detailed route | no violation | 0 after 4 passes (79, 7, 10, 0) | `6_0_eco_function.log` |
 | Setup at SS, 833 ps, extracted | met | +7.4 ps | sign-off slack |
 | Hold at SS, TT and FF, extracted | met | +1.8 ps (FF), +8.8 ps (TT), +13.1 ps (SS) | sign-off slack |
 | Static IR drop | at most 3% per rail | 0.76% VDD, 0.74% VSS; 83.7 mW at TT on the workload | sign-off ir, power |
