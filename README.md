@@ -100,21 +100,22 @@ table and its derivation are in `doc/plan.rst`.
   SS on R13's layout (+0.9 ps at placement), with the long wire on the input
   path rather than between registers; a registered ready with a skid buffer
   would move it there and was not needed for timing.
-- CI is slower than asked. It took 24.6 minutes on a clean clone of 9ebf64d,
-  the last CI of release 1.2 (11 of 11 steps: the RTL steps 4.3 min,
-  synthesis and global placement 18.7 min, the checks on the placed database
-  1.5 min side by side), not the 20 minutes asked for: synthesis and global
-  placement are mostly serial, and running the RTL steps beside them slowed
-  them by 25% even at the lowest priority (25.6 min on 45c3b42), so they run
-  one after another. Release 1.3 adds the patch, its model and cases (about
-  5 s), and its bench, coverage and mutants, which run beside placement at
-  the lowest priority on four jobs. Alone, on a clean clone of 4ee3a82 with
-  an empty HOME, CI passed 15 of 15 in 27.7 min, 3.1 min over 9ebf64d and
-  more than the minute or two that release 1.3 may add: placement took 1,263
-  s against 1,121 s, the 1.2 bench 263 s against 241 s, and the 1.3 bench
-  625 s beside placement. On a545ba0, with the same steps and a detailed
-  route beside it, placement took 1,143 s (25.7 min in all), so how much of
-  the 142 s the bench of 1.3 costs placement is not settled by these runs.
+- CI's time depends on the machine's speed at the hour more than on its
+  steps, so whether release 1.3 made it slower by more than a minute or two
+  is not settled. The last CI of release 1.2, on a clean clone of 9ebf64d,
+  took 24.6 min (the RTL steps 4.3 min, synthesis and global placement
+  1,121 s, the checks on the placed database 1.5 min side by side). Release
+  1.3 adds the patch, its model and cases (about 5 s) and its bench,
+  coverage and mutants beside placement at the lowest priority on four jobs.
+  Alone on a clean clone with an empty HOME, CI of 1.3 passed 15 of 15 in
+  27.7 min on 4ee3a82 (placement 1,263 s, the 1.2 bench 263 s, the 1.3 bench
+  625 s beside placement) and in 20.8 min on 6cd3f67 (placement 951 s, the
+  1.2 bench 201 s, the 1.3 bench 431 s), the same steps a third faster; the
+  base `make final` of R16 ran likewise faster than R15's (124 against 146
+  min). Synthesis and global placement are mostly serial, and running the
+  RTL steps beside them slowed them by 25% even at the lowest priority (25.6
+  min on 45c3b42), so they run one after another. The 20 minutes asked for
+  were met by neither 9ebf64d nor 4ee3a82, and missed by 0.8 min on 6cd3f67.
 - Hold at FF on release 1.3 is +1.8 ps (R15, R16), against +4.0 ps on 1.2 (R13),
   on the same path (`scan_in[7]` to the status copy register
   `u_ahb_regs.copy_q[57]`). The ECO left every clock wire of 1.2 in place.
@@ -153,7 +154,8 @@ table and its derivation are in `doc/plan.rst`.
 
 ## Release 1.3
 
-Release 1.3 is the RTL, constraints, flow and ECO of R16 (ed61376), the hand-off views
+Release 1.3 is commit 6cd3f67: the RTL, constraints, flow and ECO of R16
+(ed61376; 6cd3f67 adds only R16's records and the documents), the hand-off views
 that `make handoff` wrote from R16's build (GDS, LEF of the L, late and early
 timing views at SS and FF, netlist, SPEF, SDC per mode and corner), and the
 records in `runs/`. R16's `make signoff` gave SIGNOFF PASS with frozen,
