@@ -538,6 +538,23 @@ def givens_table():
     print(f"givens.hex         entries {sum(1 for line in lines if not line.startswith('//'))}")
 
 
+# RESPONSE TABLE
+#
+# One line a word from 0x00 to 0xFC: the address, then the write and the read
+# response in a digit each (0 OKAY, 1 ERROR).
+
+def response_table():
+    lines = ["// address, write response, read response"]
+    for address in range(0, 0x100, 4):
+        write = model.response(address, True)
+        read = model.response(address, False)
+        name = model.register_name(address) or "unmapped"
+        lines.append(f"{address:02x}{write:x}{read:x}  // {name}")
+    write_lines("responses.hex", lines)
+    errors = sum(model.response(address, write) for address in range(0, 0x100, 4) for write in (False, True))
+    print(f"responses.hex      words 64  refused accesses {errors}")
+
+
 def main():
     os.makedirs(CASES_DIR, exist_ok=True)
     case_workload()
@@ -551,6 +568,7 @@ def main():
     case_duplicates("duplicates_size1", 0)
     case_duplicates("duplicates_size2", 1)
     givens_table()
+    response_table()
 
 
 if __name__ == "__main__":

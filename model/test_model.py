@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 # Usage: python3 model/test_model.py [--self-check-bad]
 #
-# --self-check-bad expects S[0] = 7 instead of 6. The run must then end with
-# "1 failed" and exit status 1, which shows that a wrong expectation is caught
-# and not passed over.
+# --self-check-bad expects S[0] = 7 instead of 6 and an OKAY read of the
+# unmapped word 0x34. The run must then end with "2 failed" and exit status 1,
+# which shows that a wrong expectation is caught and not passed over.
 
 import math
 import os
@@ -441,6 +441,114 @@ def settings_reset_values():
     assert model.priority_registers(list(range(16))) == (0x76543210, 0xFEDCBA98)
 
 
+# REGISTER MAP
+
+UNMAPPED = [0x34, 0x38, 0x3C, 0x50, 0x54, 0x58, 0x5C] + list(range(0x80, 0x100, 4))
+READ_ONLY = list(range(0x20, 0x34, 4)) + list(range(0x40, 0x50, 4)) + list(range(0x60, 0x80, 4))
+WRITABLE = list(range(0x00, 0x20, 4))
+
+
+@test
+def responses_at_region_edges():
+    assert model.response(0x34, False) == (model.OKAY if BAD else model.ERROR)
+    for address in (0x34, 0x3C, 0x50, 0x5C, 0x80, 0xFC):
+        assert model.response(address, False) == model.ERROR, hex(address)
+        assert model.response(address, True) == model.ERROR, hex(address)
+    for address in (0x30, 0x40, 0x4C, 0x60, 0x7C):
+        assert model.response(address, False) == model.OKAY, hex(address)
+        assert model.response(address, True) == model.ERROR, hex(address)
+    for address in (0x00, 0x04, 0x1C):
+        assert model.response(address, False) == model.OKAY, hex(address)
+        assert model.response(address, True) == model.OKAY, hex(address)
+
+
+@test
+def responses_of_every_word():
+    assert sorted(UNMAPPED + READ_ONLY + WRITABLE) == list(range(0, 0x100, 4))
+    for address in range(0, 0x100, 4):
+        read = model.response(address, False)
+        write = model.response(address, True)
+        if address in UNMAPPED:
+            assert (read, write) == (model.ERROR, model.ERROR), hex(address)
+            assert model.register_name(address) is None
+        elif address in READ_ONLY:
+            assert (read, write) == (model.OKAY, model.ERROR), hex(address)
+        else:
+            assert (read, write) == (model.OKAY, model.OKAY), hex(address)
+    assert [model.register_name(a) for a in (0x20, 0x30, 0x4C, 0x7C)] == ["REFUSED_STARTS", "SWEEPS", "ORTH3", "NORM7"]
+
+
+@test
+def byte_offset_ignored():
+    for address in range(0x100):
+        for write in (False, True):
+            assert model.response(address, write) == model.response(address & 0xFC, write), hex(address)
+    assert model.response(0x37, False) == model.ERROR
+    assert model.response(0x0B, True) == model.OKAY
+    assert model.response(0x23, True) == model.ERROR
+
+
+@test
+def error_data_phase():
+    assert model.data_phase(0xFC, False) == ((0, 1), (1, 1))
+    assert model.data_phase(0x20, True) == ((0, 1), (1, 1))
+    assert model.data_phase(0x20, False) == ((1, 0),)
+    assert model.data_phase(0x08, True) == ((1, 0),)
+
+
+@test
+def refused_reads_return_zero():
+    core = core_with(model.pack_report(0, records(5)) + [model.Beat(0, 0, 1)])
+    core.sweep(model.RESET_SETTINGS._replace(enable=1))
+    registers = model.RegisterFile(core)
+    for address in UNMAPPED:
+        assert registers.read(address) == (model.ERROR, 0), hex(address)
+    assert registers.read(0x2C) == (model.OKAY, 1)
+    assert registers.read(0x30) == (model.OKAY, 1)
+    assert registers.read(0x60) == (model.OKAY, core.norm[0]) and core.norm[0] != 0
+    assert registers.read(0x10) == (model.OKAY, 0x1000)
+
+
+@test
+def refused_writes_change_nothing():
+    core = core_with(model.pack_report(3, records(9)))
+    core.sweep(model.RESET_SETTINGS._replace(enable=0x8))
+    registers = model.RegisterFile(core)
+    registers.start_cancelled = True
+    before = [registers.read(address) for address in range(0, 0x100, 4)]
+    for address in UNMAPPED + READ_ONLY:
+        for byte in range(4):
+            assert registers.write(address + byte, 0xFFFFFFFF) == model.ERROR, hex(address + byte)
+    assert [registers.read(address) for address in range(0, 0x100, 4)] == before
+    assert registers.starts == [] and registers.settings == model.RESET_SETTINGS
+
+
+@test
+def writable_registers_take_writes():
+    registers = model.RegisterFile()
+    values = {0x08: 0x1234, 0x0C: 1, 0x10: 0x2345, 0x14: 5, 0x18: 0x01234567, 0x1C: 0x89ABCDEF}
+    for address, value in values.items():
+        assert registers.write(address, value) == model.OKAY
+        assert registers.read(address) == (model.OKAY, value)
+    assert registers.write(0x00, 1) == model.OKAY
+    assert registers.starts == [model.Settings(0x1234, 1, 0x2345, 5, 0x01234567, 0x89ABCDEF)]
+    assert registers.read(0x00) == (model.OKAY, 0)
+    registers.reset()
+    assert registers.settings == model.RESET_SETTINGS and registers.starts == []
+
+
+@test
+def read_only_fields_of_ctrl_and_status():
+    registers = model.RegisterFile()
+    registers.start_cancelled = True
+    assert registers.write(0x00, 0xFFFFFFFE) == model.OKAY
+    assert registers.starts == []
+    assert registers.write(0x04, 0xFFFFFEFF) == model.OKAY
+    assert registers.read(0x04) == (model.OKAY, model.START_CANCELLED)
+    assert registers.write(0x04, model.START_CANCELLED) == model.OKAY
+    assert registers.read(0x04) == (model.OKAY, 0)
+
+
 # COMMITTED CASE FILES
 
 def read_hex(name, width=None):
@@ -492,6 +600,17 @@ def committed_decompressor_table():
             seen[field].add(code)
     for field, (_, _, width) in enumerate(model.RECORD_FIELDS):
         assert seen[field] == set(range(1 << width))
+
+
+@test
+def committed_response_table():
+    entries = read_hex("responses.hex", 4)
+    assert len(entries) == 64
+    for index, entry in enumerate(entries):
+        address = entry >> 8
+        assert address == 4 * index, hex(entry)
+        assert (entry >> 4) & 0xF == model.response(address, True), hex(entry)
+        assert entry & 0xF == model.response(address, False), hex(entry)
 
 
 def main():

@@ -309,7 +309,11 @@ def sweep(vectors, settings):
 # CORE STATE
 
 class Core:
-    """Stored vectors, report parser and status counters of the core domain."""
+    """Stored vectors, report parser and status counters of the core domain.
+
+    REFUSED_STARTS is kept here because core_rst_n clears it, but the model has
+    no sweep timing, so its caller counts the refused starts.
+    """
 
     def __init__(self):
         self.reset()
@@ -323,6 +327,7 @@ class Core:
         self.orth = [0] * 4
         self.norm = [0] * 8
         self.sweeps = 0
+        self.refused_starts = 0
         self._open = None
         self._dropping = False
 
@@ -390,3 +395,124 @@ class Core:
         self.norm = result.norm
         self.sweeps = min(self.sweeps + 1, COUNTER_MAX)
         return result
+
+
+# REGISTER MAP
+
+OKAY = 0
+ERROR = 1
+
+REGISTERS = {
+    0x00: ("CTRL", "W"),
+    0x04: ("STATUS", "R/W"),
+    0x08: ("ENABLE", "R/W"),
+    0x0C: ("GROUP_SIZE", "R/W"),
+    0x10: ("THRESHOLD", "R/W"),
+    0x14: ("WINDOW", "R/W"),
+    0x18: ("PRIORITY_LO", "R/W"),
+    0x1C: ("PRIORITY_HI", "R/W"),
+    0x20: ("REFUSED_STARTS", "R"),
+    0x24: ("SHORT_REPORTS", "R"),
+    0x28: ("LONG_REPORTS", "R"),
+    0x2C: ("ORPHAN_BEATS", "R"),
+    0x30: ("SWEEPS", "R"),
+}
+REGISTERS.update({0x40 + 4 * k: (f"ORTH{k}", "R") for k in range(4)})
+REGISTERS.update({0x60 + 4 * k: (f"NORM{k}", "R") for k in range(8)})
+
+SETTING_FIELDS = {
+    0x08: ("enable", 0xFFFF),
+    0x0C: ("group_size", 0x3),
+    0x10: ("threshold", 0xFFFF),
+    0x14: ("window", 0xF),
+    0x18: ("priority_lo", 0xFFFFFFFF),
+    0x1C: ("priority_hi", 0xFFFFFFFF),
+}
+
+START = 1 << 0
+START_CANCELLED = 1 << 8
+
+# (hreadyout, hresp) in each cycle of a data phase that does not wait on a start
+OKAY_PHASE = ((1, OKAY),)
+ERROR_PHASE = ((0, ERROR), (1, ERROR))
+
+
+def word_address(address):
+    """haddr[1:0] are ignored, so every byte address selects its whole word."""
+    return address & 0xFC
+
+
+def register_name(address):
+    entry = REGISTERS.get(word_address(address))
+    return entry[0] if entry else None
+
+
+def response(address, write):
+    """OKAY or ERROR for a transfer: unmapped words and writes to read-only registers are refused."""
+    entry = REGISTERS.get(word_address(address))
+    if entry is None:
+        return ERROR
+    if write and entry[1] == "R":
+        return ERROR
+    return OKAY
+
+
+def data_phase(address, write):
+    return ERROR_PHASE if response(address, write) == ERROR else OKAY_PHASE
+
+
+class RegisterFile:
+    """hclk side of the register map, without the timing of the start and status handshakes.
+
+    STATUS bits 0 to 3 follow the core's timing and read zero here, as for an
+    idle core. Settings read back their fields only, because the other bits
+    are not defined.
+    """
+
+    def __init__(self, core=None):
+        self.core = core if core is not None else Core()
+        self.reset()
+
+    def reset(self):
+        """hresetn: settings to their reset values, START_CANCELLED cleared."""
+        self.settings = RESET_SETTINGS
+        self.start_cancelled = False
+        self.starts = []
+
+    def write(self, address, data):
+        """Return the response; a refused write changes nothing."""
+        result = response(address, True)
+        if result == ERROR:
+            return result
+        word = word_address(address)
+        if word == 0x00:
+            if data & START:
+                self.starts.append(self.settings)
+        elif word == 0x04:
+            if data & START_CANCELLED:
+                self.start_cancelled = False
+        else:
+            name, _ = SETTING_FIELDS[word]
+            self.settings = self.settings._replace(**{name: data & 0xFFFFFFFF})
+        return OKAY
+
+    def read(self, address):
+        """Return (response, data); a refused read returns zero."""
+        result = response(address, False)
+        if result == ERROR:
+            return result, 0
+        word = word_address(address)
+        if word == 0x00:
+            return OKAY, 0
+        if word == 0x04:
+            return OKAY, START_CANCELLED if self.start_cancelled else 0
+        if word in SETTING_FIELDS:
+            name, mask = SETTING_FIELDS[word]
+            return OKAY, getattr(self.settings, name) & mask
+        counters = {0x20: self.core.refused_starts, 0x24: self.core.short_reports,
+                    0x28: self.core.long_reports, 0x2C: self.core.orphan_beats, 0x30: self.core.sweeps}
+        if word in counters:
+            return OKAY, counters[word]
+        if word < 0x60:
+            return OKAY, self.core.orth[(word - 0x40) // 4]
+        return OKAY, self.core.norm[(word - 0x60) // 4]

@@ -118,6 +118,9 @@ module ahb_regs (
   // Read data is registered at the address phase, so a read sees the next value of a register
   // that the preceding write changes at the same edge.
   logic        hreadyout_q;
+  logic        hresp_q;
+  logic        error_address;
+  logic        error_taken;
   logic [31:0] hrdata_q;
   logic        write_pending_q;
   logic [5:0]  write_address_q;
@@ -135,6 +138,16 @@ module ahb_regs (
   logic [31:0] read_value;
 
   assign taken = hsel & htrans[1] & hready;
+
+  // ERROR RESPONSE
+  // Unmapped words (0x34 to 0x3C, 0x50 to 0x5C, 0x80 and up) refuse every access, and the
+  // read-only words from 0x20 to 0x7C refuse writes. The first ERROR cycle is the one with
+  // hresp_q high and hreadyout_q low.
+  assign error_address = haddr[7]
+                         | (hwrite & (haddr[6] | haddr[5]))
+                         | (!haddr[6] & haddr[5] & haddr[4] & (haddr[3] | haddr[2]))
+                         | (haddr[6] & !haddr[5] & haddr[4]);
+  assign error_taken = taken & error_address;
   assign write_done = write_pending_q & hreadyout_q;
   assign start_now = write_done & (write_address_q == ADDR_CTRL) & hwdata[0];
 
@@ -186,7 +199,9 @@ module ahb_regs (
         write_address_q <= haddr[7:2];
         hrdata_q <= (taken && !hwrite) ? read_value : 32'd0;
       end
-      if (taken && hwrite) begin
+      if (error_taken) begin
+        hreadyout_q <= 1'b0;
+      end else if (taken && hwrite) begin
         hreadyout_q <= !new_write_waits;
       end else if (write_pending_q && !hreadyout_q) begin
         hreadyout_q <= !pending_write_waits;
@@ -196,9 +211,17 @@ module ahb_regs (
     end
   end
 
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      hresp_q <= 1'b0;
+    end else begin
+      hresp_q <= error_taken | (hresp_q & !hreadyout_q);
+    end
+  end
+
   assign hreadyout = hreadyout_q;
   assign hrdata = hrdata_q;
-  assign hresp = 1'b0;
+  assign hresp = hresp_q;
 
   // SETTINGS
   logic [15:0] enable_q;

@@ -154,18 +154,57 @@ module barometer_uge_tb;
     previous_last <= grp_last;
   end
 
+  // RESPONSE TABLE
+  // One entry a word: {address, 3'b0, write ERROR, 3'b0, read ERROR}, from the model
+  logic [15:0] responses [64];
+
+  task automatic load_responses();
+    bit readable;
+    foreach (responses[k])
+      responses[k] = '1;
+    $readmemh("tests/cases/responses.hex", responses);
+    readable = 1'b1;
+    foreach (responses[k])
+      if ($isunknown(responses[k]) || responses[k][15:8] != 8'(4 * k) || (responses[k][7:0] & 8'hEE) != 0)
+        readable = 1'b0;
+    if (!readable)
+      fail("case responses missing or unreadable");
+  endtask
+
+  function automatic bit refused(logic [7:0] address, bit write);
+    return write ? responses[address[7:2]][4] : responses[address[7:2]][0];
+  endfunction
+
   // AHB PROTOCOL CHECKS
+  // error_cycle is the cycle of an ERROR data phase that ends at the next edge, 0 outside one.
   logic previous_hresetn;
+  int error_cycle;
 
   always @(posedge hclk) begin
     if (checks_on) begin
       if ($isunknown({ahb.hreadyout, ahb.hrdata, ahb.hresp}))
         fail("CHECK PROTOCOL AHB outputs unknown after reset");
-      if (ahb.hresp !== 1'b0)
-        fail("CHECK PROTOCOL hresp not OKAY");
+      if (error_cycle == 0 && ahb.hresp !== 1'b0)
+        fail("CHECK PROTOCOL hresp high outside an ERROR response");
+      if (error_cycle == 1 && (ahb.hreadyout !== 1'b0 || ahb.hresp !== 1'b1))
+        fail("CHECK PROTOCOL first cycle of an ERROR response without hreadyout low and hresp high");
+      if (error_cycle == 2 && (ahb.hreadyout !== 1'b1 || ahb.hresp !== 1'b1))
+        fail("CHECK PROTOCOL second cycle of an ERROR response without hreadyout and hresp high");
+      if (error_cycle != 0 && ahb.hrdata !== 32'h0)
+        fail("CHECK PROTOCOL hrdata not zero in an ERROR response");
       if (!previous_hresetn && (ahb.hreadyout !== 1'b1 || ahb.hrdata !== 32'h0))
         fail("CHECK RESET hreadyout low or hrdata not zero during hresetn");
     end
+
+    // A write held by the start handshake keeps error_cycle at 0
+    if (!hresetn)
+      error_cycle <= 0;
+    else if (error_cycle == 1)
+      error_cycle <= 2;
+    else if (ahb.hreadyout && ahb.hsel && ahb.htrans[1])
+      error_cycle <= refused(ahb.haddr, ahb.hwrite) ? 1 : 0;
+    else if (ahb.hreadyout)
+      error_cycle <= 0;
     previous_hresetn <= hresetn;
   end
 
@@ -886,6 +925,306 @@ module barometer_uge_tb;
     check_counters("SETTINGS", 0, 1);
   endtask
 
+  // ERROR RESPONSES
+  localparam int REGIONS = 7;
+  logic [7:0] region_first [REGIONS] = '{8'h00, 8'h20, 8'h34, 8'h40, 8'h50, 8'h60, 8'h80};
+  logic [7:0] region_last [REGIONS] = '{8'h1C, 8'h30, 8'h3C, 8'h4C, 8'h5C, 8'h7C, 8'hFC};
+  logic [31:0] register_image [64];              // each readable word as it should read
+
+  function automatic int region_of(logic [7:0] address);
+    for (int r = REGIONS - 1; r > 0; r--)
+      if (address >= region_first[r])
+        return r;
+    return 0;
+  endfunction
+
+  function automatic string phase_text(transfer_t op);
+    string text;
+    text = op.write ? "write" : "read";
+    text = {text, $sformatf(" 0x%02h: %0d cycles, hreadyout %b, hresp %b, hrdata %h then %h, response %0d",
+                            op.address, op.cycles, op.ready_trace[3:0], op.response_trace[3:0],
+                            op.rdata_trace[0], op.rdata_trace[1], op.response)};
+    if (!op.done)
+      text = {text, ", not completed"};
+    if (op.cancelled)
+      text = {text, ", cancelled"};
+    return text;
+  endfunction
+
+  function automatic bit error_phase(transfer_t op);
+    bit good;
+    good = op.done && op.response == ERROR && op.cycles == 2 && op.ready_trace[1:0] == 2'b10
+           && op.response_trace[1:0] == 2'b11 && op.rdata_trace[0] == '0 && op.rdata_trace[1] == '0
+           && (op.write || op.data == '0);
+    if (!good)
+      $display("  expected a two-cycle ERROR, %s", phase_text(op));
+    return good;
+  endfunction
+
+  function automatic bit okay_phase(transfer_t op);
+    bit good;
+    good = op.done && op.response == OKAY && op.cycles == 1 && op.ready_trace[0] && !op.response_trace[0];
+    if (!good)
+      $display("  expected OKAY with no wait state, %s", phase_text(op));
+    return good;
+  endfunction
+
+  function automatic bit expected_phase(transfer_t op);
+    return refused(op.address, op.write) ? error_phase(op) : okay_phase(op);
+  endfunction
+
+  task automatic read_image(output logic [31:0] image [64]);
+    transfer_t list [$];
+    foreach (image[k])
+      image[k] = '0;
+    for (int k = 0; k < 64; k++)
+      if (!refused(8'(4 * k), 1'b0))
+        list.push_back(read_op(8'(4 * k)));
+    ahb.run(list);
+    foreach (list[k])
+      image[list[k].address[7:2]] = list[k].data;
+  endtask
+
+  task automatic image_unchanged(output bit same);
+    logic [31:0] image [64];
+    read_image(image);
+    same = 1'b1;
+    foreach (image[k])
+      if (image[k] != register_image[k]) begin
+        same = 1'b0;
+        $display("  register 0x%02h reads 0x%08h, expected 0x%08h", 4 * k, image[k], register_image[k]);
+      end
+  endtask
+
+  // Bit k holds the bus at the k-th edge from now, the next edge being edge 0
+  task automatic watch_bus(int edges, output logic [15:0] ready, output logic [15:0] response,
+                           output logic [15:0] data_zero);
+    ready = '0;
+    response = '0;
+    data_zero = '0;
+    for (int k = 0; k < edges; k++) begin
+      @(posedge hclk);
+      ready[k] = ahb.hreadyout;
+      response[k] = ahb.hresp;
+      data_zero[k] = ahb.hrdata == 32'h0;
+    end
+  endtask
+
+  task automatic test_errors();
+    settings_t marker;
+    settings_t image;
+    sweep_result expected;
+    sweep_result observed;
+    sweep_result candidates [$];
+    transfer_t list [$];
+    transfer_t after [$];
+    logic [7:0] address;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [15:0] ready;
+    logic [15:0] response;
+    logic [15:0] data_zero;
+    int read_faults [REGIONS];
+    int write_faults [REGIONS];
+    string outcome;
+    bit same;
+    bit good;
+
+    // Settings that a refused write of all ones would visibly change
+    marker.enable = 32'h1234;
+    marker.group_size = 32'h1;
+    marker.threshold = 32'h2345;
+    marker.window = 32'h5;
+    marker.priority_lo = 32'h01234567;
+    marker.priority_hi = 32'h89ABCDEF;
+    write_settings(marker);
+    wait_fabric(STATUS_DELAY);
+    read_image(register_image);
+    foreach (read_faults[r]) begin
+      read_faults[r] = 0;
+      write_faults[r] = 0;
+    end
+
+    // Every word read
+    for (int k = 0; k < 64; k++) begin
+      address = 8'(4 * k);
+      list = {read_op(address)};
+      ahb.run(list);
+      if (!expected_phase(list[0]) || (!refused(address, 1'b0) && list[0].data != register_image[k]))
+        read_faults[region_of(address)]++;
+    end
+
+    // Every word written
+    // Settings take the inverse of their value and get it back. CTRL and STATUS take ones in
+    // their read-only bits only, which is not refused.
+    for (int k = 0; k < 64; k++) begin
+      address = 8'(4 * k);
+      if (address == CTRL)
+        value = 32'hFFFF_FFFE;
+      else if (address == STATUS)
+        value = 32'hFFFF_FEFF;
+      else if (refused(address, 1'b1))
+        value = 32'hFFFF_FFFF;
+      else
+        value = ~register_image[k];
+      list = {write_op(address, value)};
+      ahb.run(list);
+      good = expected_phase(list[0]);
+      if (field_mask(address) != 0) begin
+        ahb.read(address, data);
+        if (((data ^ value) & field_mask(address)) != 0) begin
+          good = 1'b0;
+          $display("  register 0x%02h reads 0x%08h after a write of 0x%08h", address, data, value);
+        end
+        ahb.write(address, register_image[k]);
+      end else begin
+        image_unchanged(same);
+        good &= same;
+      end
+      if (!good)
+        write_faults[region_of(address)]++;
+    end
+
+    for (int r = 0; r < REGIONS; r++) begin
+      if (refused(region_first[r], 1'b0))
+        outcome = "two-cycle ERROR response with hrdata zero";
+      else
+        outcome = "OKAY with no wait state, hresp low and the register's value";
+      check(read_faults[r] == 0, "ERROR", $sformatf("reads of every word from 0x%02h to 0x%02h: %s", region_first[r],
+            region_last[r], outcome));
+      if (refused(region_first[r], 1'b1))
+        outcome = "two-cycle ERROR response and no register changed";
+      else
+        outcome = "OKAY with no wait state and hresp low, written fields taken";
+      check(write_faults[r] == 0, "ERROR", $sformatf("writes to every word from 0x%02h to 0x%02h: %s", region_first[r],
+            region_last[r], outcome));
+    end
+    wait_fabric(STATUS_DELAY);
+    image_unchanged(same);
+    check(same, "ERROR", "every readable word unchanged after the refused writes, STATUS and counters included");
+
+    // Byte offsets
+    list = {read_op(8'h37), write_op(8'h3E, '1), write_op(8'h23, '1), read_op(8'h82), read_op(8'h0B),
+            write_op(8'h19, marker.priority_lo), read_op(8'h7E), write_op(8'h5D, '1)};
+    ahb.run(list);
+    good = 1'b1;
+    foreach (list[k])
+      good &= expected_phase(list[k]);
+    good &= list[4].data == register_image[ENABLE >> 2] && list[6].data == register_image[8'h7C >> 2];
+    image_unchanged(same);
+    check(good && same, "ERROR", "haddr[1:0] ignored: each byte address gets the response of its word");
+
+    // A transfer in the address phase of the second ERROR cycle
+    list = {read_op(8'h3C), read_op(ENABLE), write_op(8'h5C, '1), write_op(THRESHOLD, 32'h3456),
+            read_op(THRESHOLD), write_op(8'h4C, '1), read_op(GROUP_SIZE)};
+    ahb.run(list);
+    good = error_phase(list[0]) && okay_phase(list[1]) && list[1].data[15:0] == marker.enable[15:0]
+           && error_phase(list[2]) && okay_phase(list[3]) && okay_phase(list[4]) && list[4].data[15:0] == 16'h3456
+           && error_phase(list[5]) && okay_phase(list[6]) && list[6].data[1:0] == marker.group_size[1:0];
+    check(good, "ERROR", "read and write in the second cycle of an ERROR taken, each with the response of its own address");
+    settings.threshold = 32'h3456;
+    register_image[THRESHOLD >> 2] = 32'h3456;
+
+    // IDLE in the second ERROR cycle
+    list = {read_op(8'h54)};
+    ahb.run(list);
+    @(posedge hclk);
+    check(error_phase(list[0]) && ahb.hresp === 1'b0 && ahb.hreadyout === 1'b1, "ERROR",
+          "ERROR followed by IDLE: hresp low and hreadyout high in the cycle after the second");
+    list = {write_op(8'h80, '1), write_op(ENABLE, 32'h0000_0F0F), read_op(ENABLE)};
+    list[1].cancel = 1'b1;
+    ahb.run(list);
+    good = error_phase(list[0]) && list[1].cancelled && !list[1].done && okay_phase(list[2])
+           && list[2].data[15:0] == marker.enable[15:0];
+    if (!list[1].cancelled)
+      $display("  %s", phase_text(list[1]));
+    check(good, "ERROR", "write cancelled by IDLE in the second cycle of an ERROR not taken, then a read OKAY");
+
+    // Back-to-back ERRORs
+    read_image(register_image);
+    list = {read_op(8'h34), write_op(8'h3C, '1), read_op(8'h50), write_op(SWEEPS, '1), read_op(8'hFC),
+            write_op(8'h7C, '1), read_op(8'h80), write_op(8'h40, '1), read_op(SWEEPS)};
+    ahb.run(list);
+    good = 1'b1;
+    for (int k = 0; k < 8; k++)
+      good &= error_phase(list[k]);
+    good &= okay_phase(list[8]) && list[8].data == register_image[SWEEPS >> 2];
+    check(good, "ERROR", "eight ERROR responses back to back keep hresp high throughout, then a read OKAY");
+    image_unchanged(same);
+    check(same, "ERROR", "no register changed by back-to-back refused writes");
+
+    // hresetn in the first and in the second ERROR cycle, then an access in the first cycle after release
+    for (int cycle = 1; cycle <= 2; cycle++) begin
+      if (cycle == 1) begin
+        list = {read_op(8'h58), write_op(ENABLE, 32'h0000_00FF)};
+        after = {read_op(8'h3C), read_op(ENABLE)};
+      end else begin
+        list = {write_op(8'h88, '1), read_op(8'hF0)};
+        after = {write_op(ENABLE, 32'h0000_C3C3), read_op(ENABLE)};
+      end
+      @(posedge hclk);
+      fork
+        ahb.run(list);
+        watch_bus(cycle + 6, ready, response, data_zero);
+        begin
+          wait_fabric(cycle - 1);
+          fabric_reset(4);
+          ahb.run(after);
+        end
+      join
+      good = 1'b1;
+      for (int k = 1; k <= cycle + 4; k++)
+        if (k <= cycle)
+          good &= ready[k] == (k == 2) && response[k] && data_zero[k];
+        else
+          good &= ready[k] && !response[k] && data_zero[k];
+      if (!good)
+        $display("  edges 0 to 7 from the one that takes the ERROR: hreadyout %b, hresp %b, hrdata zero %b",
+                 ready[7:0], response[7:0], data_zero[7:0]);
+      if (cycle == 1)
+        outcome = "first";
+      else
+        outcome = "second";
+      check(good, "ERROR", $sformatf("hresetn in the %s ERROR cycle: response abandoned, hresp low and hreadyout high from the first edge in reset",
+            outcome));
+      if (cycle == 1)
+        check(error_phase(after[0]) && okay_phase(after[1]) && after[1].data[15:0] == 16'h0, "ERROR",
+              "unmapped read in the first cycle after hresetn gets a two-cycle ERROR, then ENABLE reads its reset value");
+      else
+        check(okay_phase(after[0]) && okay_phase(after[1]) && after[1].data[15:0] == 16'hC3C3, "ERROR",
+              "ENABLE write in the first cycle after hresetn taken with OKAY");
+    end
+    settings.enable = 32'h0000_C3C3;
+
+    // ERROR transfers around a start handshake
+    image = random_settings();
+    write_settings(image);
+    list = {write_op(CTRL, 32'h1), write_op(ENABLE, 32'h0000_FFFF), read_op(8'h84), read_op(ENABLE),
+            write_op(8'h64, '1)};
+    ahb.run(list);
+    good = okay_phase(list[0]) && list[1].done && list[1].response == OKAY && list[1].wait_cycles >= 1
+           && list[1].wait_cycles <= SETTINGS_WAIT_LIMIT && list[1].response_trace == '0 && error_phase(list[2])
+           && okay_phase(list[3]) && list[3].data[15:0] == 16'hFFFF && error_phase(list[4]);
+    if (!good)
+      $display("  %s", phase_text(list[1]));
+    check(good, "ERROR", $sformatf(
+          "ERROR read behind a settings write held %0d hclk cycles by the start gets its two cycles when the write completes",
+          list[1].wait_cycles));
+    list = {write_op(CTRL, 32'h1), write_op(REFUSED_STARTS, '1), write_op(ENABLE, image.enable)};
+    ahb.run(list);
+    good = okay_phase(list[0]) && error_phase(list[1]) && list[2].done && list[2].response == OKAY
+           && list[2].response_trace == '0;
+    check(good, "ERROR", "ERROR write right behind a start write gets its two cycles without waiting on the handshake");
+    settings = image;
+    expected = model.sweep(image);
+    collect_sweep(observed);
+    candidates = {expected};
+    void'(match_sweep("ERROR", "sweep with ERROR transfers around its start handshake uses the image from before the start",
+                      observed, candidates));
+    check_counters("ERROR", 1, 2);
+    check_idle_status("ERROR");
+  endtask
+
   // RANDOM TRAFFIC
   bit traffic_stop;
 
@@ -1238,8 +1577,10 @@ module barometer_uge_tb;
     grp_ready = 1'b0;
     core_clk = 1'b0;
     hclk = 1'b0;
+    error_cycle = 0;
     model.reset();
     settings = reset_settings();
+    load_responses();
 
     if (!$value$plusargs("test=%s", test))
       test = "workload";
@@ -1278,7 +1619,10 @@ module barometer_uge_tb;
       "codes": test_codes();
       "groups": test_groups();
       "ordering": test_ordering();
-      "settings": test_settings();
+      "settings": begin
+        test_settings();
+        test_errors();
+      end
       "resets": test_resets();
       "random": test_random();
       "handshake": test_handshake();

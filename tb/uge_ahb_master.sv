@@ -63,6 +63,9 @@ interface uge_ahb_master (
   // design at that same edge. The task returns right after the edge that ends
   // the last data phase, or after the first edge with hresetn low, which loses
   // every transfer still in flight.
+  // A transfer marked cancel is replaced by IDLE when the first cycle of an
+  // ERROR response ends while it waits in the address phase, as an AHB-Lite
+  // master may do, and the list goes on after it.
   task automatic run(ref transfer_t list [$], input int limit = 64);
     int issue;
     int address_index;
@@ -89,6 +92,15 @@ interface uge_ahb_master (
         return;
       end
 
+      if (data_index >= 0) begin
+        list[data_index].cycles = waiting + 1;
+        if (waiting < TRACE_CYCLES) begin
+          list[data_index].ready_trace[waiting] = hreadyout;
+          list[data_index].response_trace[waiting] = hresp;
+          list[data_index].rdata_trace[waiting] = hrdata;
+        end
+      end
+
       if (!hreadyout) begin
         waiting++;
         if (waiting > limit) begin
@@ -100,12 +112,19 @@ interface uge_ahb_master (
           drive_idle();
           return;
         end
+        if (hresp && address_index >= 0 && list[address_index].cancel) begin
+          list[address_index].cancelled = 1'b1;
+          address_index = -1;
+          #0.1;
+          drive_idle();
+        end
         continue;
       end
 
       if (data_index >= 0) begin
         list[data_index].done = 1'b1;
         list[data_index].wait_cycles = waiting;
+        list[data_index].response = hresp;
         if (!list[data_index].write)
           list[data_index].data = hrdata;
       end

@@ -30,6 +30,10 @@ package uge_ref_pkg;
   localparam int START_CANCELLED = 8;
 
   // AHB TRANSFER
+  localparam bit OKAY = 1'b0;
+  localparam bit ERROR = 1'b1;
+  localparam int TRACE_CYCLES = 8;
+
   typedef struct {
     bit          write;
     logic [7:0]  address;
@@ -37,6 +41,13 @@ package uge_ref_pkg;
     bit          done;
     bit          aborted;
     int          wait_cycles;
+    bit          cancel;                          // withdrawn if the transfer before it gets ERROR
+    bit          cancelled;
+    bit          response;
+    int          cycles;                          // data phase length in hclk cycles
+    logic [TRACE_CYCLES-1:0] ready_trace;         // hreadyout in each data phase cycle, first in bit 0
+    logic [TRACE_CYCLES-1:0] response_trace;
+    logic [TRACE_CYCLES-1:0][31:0] rdata_trace;
   } transfer_t;
 
   function automatic transfer_t write_op(logic [7:0] address, logic [31:0] data);
@@ -47,6 +58,13 @@ package uge_ref_pkg;
     op.done = 1'b0;
     op.aborted = 1'b0;
     op.wait_cycles = 0;
+    op.cancel = 1'b0;
+    op.cancelled = 1'b0;
+    op.response = OKAY;
+    op.cycles = 0;
+    op.ready_trace = '0;
+    op.response_trace = '0;
+    op.rdata_trace = '0;
     return op;
   endfunction
 
