@@ -64,8 +64,9 @@ module ahb_regs (
 
   // CROSSINGS
   // The start request and the status request go to core_clk, their acknowledges and the core
-  // reset come back to hclk. The request synchronizer on core_clk shows high in reset, so that
-  // the core sees a real low on the line before it takes a request.
+  // reset come back to hclk. The request synchronizers on core_clk keep running while
+  // core_rst_n is low, so that an acknowledge given before the reset is completed through it
+  // and the status handshake never stops.
   logic start_req_q;
   logic start_req_sync;
   logic start_ack_q;
@@ -77,16 +78,16 @@ module ahb_regs (
   logic core_running_sync;
   logic core_reset_seen;
 
-  sync_2ff #(.RESET_VALUE(1'b1)) u_start_req_sync (
+  sync_2ff u_start_req_sync (
     .clk   (core_clk),
-    .rst_n (core_rst_n),
+    .rst_n (1'b1),
     .d     (start_req_q),
     .q     (start_req_sync)
   );
 
   sync_2ff u_status_req_sync (
     .clk   (core_clk),
-    .rst_n (core_rst_n),
+    .rst_n (1'b1),
     .d     (status_req_q),
     .q     (status_req_sync)
   );
@@ -114,6 +115,18 @@ module ahb_regs (
 
   assign core_reset_seen = !core_running_sync;
 
+  // The core reset as seen at two successive hclk edges. A pending request is withdrawn only
+  // then: an acknowledge given before the reset has passed u_start_ack_sync by that edge.
+  logic core_reset_seen_d;
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      core_reset_seen_d <= 1'b0;
+    end else begin
+      core_reset_seen_d <= core_reset_seen;
+    end
+  end
+
   // AHB TRANSFERS
   // Read data is registered at the address phase, so a read sees the next value of a register
   // that the preceding write changes at the same edge.
@@ -127,6 +140,7 @@ module ahb_regs (
   logic        taken;
   logic        write_done;
   logic        start_now;
+  logic        start_dropped;
   logic        cancel_now;
   logic        start_req_next;
   logic [2:0]  cancel_wait_q;
@@ -156,11 +170,15 @@ module ahb_regs (
   endfunction
 
   // START HANDSHAKE (HCLK SIDE)
-  // A request that the core has not acknowledged is withdrawn when the core reset is seen. A
-  // core that took it just before or after its reset can still acknowledge during the next few
-  // cycles, so CTRL waits for cancel_wait_q before a new request goes up.
-  assign cancel_now = start_req_q & !start_ack_sync & core_reset_seen;
-  assign start_req_next = start_now | (start_req_q & !start_ack_sync & !core_reset_seen);
+  // The register file decides the outcome of a start that meets the core reset, and the core
+  // follows it. A start whose write completes while the core reset is seen raises no request
+  // and is flagged at once. A raised request that is not acknowledged when the reset has been
+  // seen at two successive edges is withdrawn and flagged: the core, which has not taken it
+  // before its reset, cannot take it in reset, and after release it takes a request only once
+  // it has seen the line low. CTRL still waits for cancel_wait_q after a withdrawal.
+  assign start_dropped = start_now & core_reset_seen;
+  assign cancel_now = start_req_q & !start_ack_sync & core_reset_seen & core_reset_seen_d;
+  assign start_req_next = (start_now & !core_reset_seen) | (start_req_q & !start_ack_sync & !cancel_now);
   assign cancel_wait_next = cancel_now ? 3'd7 : (cancel_wait_q - {2'b00, cancel_wait_q != 3'd0});
 
   assign stall_ctrl_next = start_req_next | start_ack_sync | (cancel_wait_next != 3'd0);
@@ -256,7 +274,7 @@ module ahb_regs (
         default: ;
       endcase
     end
-    if (cancel_now) begin
+    if (cancel_now || start_dropped) begin
       start_cancelled_next = 1'b1;
     end
   end
@@ -311,10 +329,13 @@ module ahb_regs (
 
   assign start_take = start_req_sync & !start_ack_q & start_seen_low_q;
 
+  // In reset the core takes nothing and forgets that it saw the line low, but an acknowledge
+  // stays up until the request falls, so that the register file learns of a start taken just
+  // before the reset.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       start_seen_low_q <= 1'b0;
-      start_ack_q <= 1'b0;
+      start_ack_q <= start_ack_q & start_req_sync;
       start_pulse_q <= 1'b0;
     end else begin
       if (!start_req_sync) begin
@@ -333,7 +354,9 @@ module ahb_regs (
 
   // STATUS SNAPSHOT (CORE SIDE)
   // Two-phase handshake: the core copies its status whenever the request toggles and answers
-  // with the same level, and the snapshot then stays still until the next toggle.
+  // with the same level, and the snapshot then stays still until the next toggle. It runs
+  // through core_rst_n, so the snapshot changes only at a capture, and one taken in reset
+  // holds the cleared state.
   logic                     status_capture;
   logic                     snapshot_clk;
   logic [SNAPSHOT_BITS-1:0] snapshot_q;
@@ -341,37 +364,40 @@ module ahb_regs (
   assign status_capture = status_req_sync != status_ack_q;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      status_ack_q <= 1'b0;
-    end else begin
-      status_ack_q <= status_req_sync;
-    end
+    status_ack_q <= status_req_sync;
   end
 
   clk_gate u_snapshot_gate (
     .clk         (core_clk),
-    .enable      (status_capture | !core_rst_n),
+    .enable      (status_capture),
     .test_enable (scan_en),
     .gated_clk   (snapshot_clk)
   );
 
   always_ff @(posedge snapshot_clk) begin
-    if (!core_rst_n) begin
-      snapshot_q <= '0;
-    end else begin
-      snapshot_q <= {result_norm, result_orth, sweep_count, orphan_count, long_count, short_count,
-                     refused_count, status_report_open, status_fill, status_busy};
-    end
+    snapshot_q <= {result_norm, result_orth, sweep_count, orphan_count, long_count, short_count,
+                   refused_count, status_report_open, status_fill, status_busy};
   end
 
   // STATUS COPY (HCLK SIDE)
   // The copy is taken when the acknowledge matches the request, and the request toggles at the
-  // same edge. It is cleared while the core reset is seen, because the core state is then zero.
+  // same edge. After hresetn the first match only starts a handshake: the snapshot that it
+  // finds may date from before the reset, so the copy stays zero until the answer to a request
+  // raised after the release.
   logic                     status_copy;
+  logic                     copy_armed_q;
   logic                     copy_clk;
   logic [SNAPSHOT_BITS-1:0] copy_q;
 
   assign status_copy = status_ack_sync == status_req_q;
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      copy_armed_q <= 1'b0;
+    end else if (status_copy) begin
+      copy_armed_q <= 1'b1;
+    end
+  end
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
@@ -383,13 +409,13 @@ module ahb_regs (
 
   clk_gate u_copy_gate (
     .clk         (hclk),
-    .enable      (status_copy | core_reset_seen | !hresetn),
+    .enable      ((status_copy & copy_armed_q) | !hresetn),
     .test_enable (scan_en),
     .gated_clk   (copy_clk)
   );
 
   always_ff @(posedge copy_clk) begin
-    if (!hresetn || core_reset_seen) begin
+    if (!hresetn) begin
       copy_q <= '0;
     end else begin
       copy_q <= snapshot_q;
