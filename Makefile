@@ -27,7 +27,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 # the build folder outlives the checkout, which is laid anew each time. Each
 # stage's hash covers the previous stage's hash, its own input files, the tool
 # versions and any variable given on the command line except NUM_CORES,
-# FLOW_WORK, SIGNOFF_ARGS, RELEASE and CHECK_CORES. It is kept beside the
+# FLOW_WORK, SIGNOFF_ARGS and CHECK_CORES. It is kept beside the
 # stage's result as STAGE.sha256.
 SYNTH_INPUTS ?= rtl flow/constraints flow/config.mk flow/timing.mk $(wildcard flow/scripts/synth*)
 # The timing ECO's script and the final report's hook are read by the last
@@ -37,7 +37,7 @@ ECO_INPUTS ?= flow
 TOOLS := $(shell $(OPENROAD) -version 2>/dev/null | tail -1) $(shell yosys -V 2>/dev/null) $(FLOW_HOME)
 # SIGNOFF_ARGS with a space reaches MAKEOVERRIDES as several words, and the words after
 # the first start with --.
-OVERRIDES := $(sort $(filter-out NUM_CORES=% FLOW_WORK=% SIGNOFF_ARGS=% RELEASE=% CHECK_CORES=% --%,$(MAKEOVERRIDES)))
+OVERRIDES := $(sort $(filter-out NUM_CORES=% FLOW_WORK=% SIGNOFF_ARGS=% CHECK_CORES=% --%,$(MAKEOVERRIDES)))
 
 content = find $(1) -type f -not -name '*~' | LC_ALL=C sort | xargs -r sha256sum
 
@@ -94,76 +94,8 @@ $(eval $(call stage,final,eco,$(ECO_INPUTS),PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/
 # DRT-1231 on an untouched net).
 $(eval $(call stage,eco-route,route,$(ECO_INPUTS),run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_5_eco_route,5_5_eco_route.odb))
 
-# RELEASE 1.3
-# rtl/ stays the RTL of release 1.2, so that the stages above rebuild its
-# layout. The change of 1.3 (RTL, bench, model and cases) is one patch, applied
-# to a copy whose design.json names the copied files. The flow synthesizes the
-# copy in variant eco, and the functional ECO takes the 1.2 database there.
-ECO_SOURCE  := build/eco/source
-ECO_PATCH   := eco/ahb_error_response.patch
-ECO_RESULTS := $(WORK_HOME)/results/asap7/barometer_uge/eco
-ECO_REPORTS := $(WORK_HOME)/reports/asap7/barometer_uge/eco
-ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-           WORK_HOME=$(WORK_HOME) FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) \
-           DONT_USE_CELLS='$$(SCAN_DONT_USE_CELLS)'
-ECO_RTL = $(abspath $(ECO_SOURCE))/rtl/uge_pkg.sv \
-          $(filter-out %/uge_pkg.sv,$(sort $(wildcard $(abspath $(ECO_SOURCE))/rtl/*.sv)))
-
-.PHONY: eco-source
-eco-source:
-	@rm -rf $(ECO_SOURCE)
-	@mkdir -p $(ECO_SOURCE)
-	@cp -r rtl tb model tests design.json $(ECO_SOURCE)
-	patch -d $(ECO_SOURCE) -p1 -s --no-backup-if-mismatch <$(ECO_PATCH)
-	python3 scripts/eco_relocate.py $(ECO_SOURCE)
-
-# Single mutants of the ERROR logic against the bench of 1.3, in a copy that
-# keeps its own paths (about 9 minutes on four jobs; not in CI).
-.PHONY: eco-mutants
-eco-mutants:
-	@rm -rf build/eco/mutants
-	@mkdir -p build/eco/mutants
-	@cp -r rtl tb model tests design.json build/eco/mutants
-	patch -d build/eco/mutants -p1 -s --no-backup-if-mismatch <$(ECO_PATCH)
-	build/eco/mutants/tests/run_error_mutants.sh -j 4
-
-# $(1) stage, $(2) hash files of the stages before it, $(3) inputs, $(4) result, $(5) commands
-define eco_stage
-.PHONY: $(1)
-$(1): $(2)
-	@mkdir -p $(ECO_RESULTS)
-	@hash=$$$$( { cat $(3:%=%.sha256) /dev/null 2>/dev/null || true; \
-	  $(call content,$(4)); echo '$(TOOLS) $(OVERRIDES)'; } | sha256sum | cut -c1-64 ); \
-	if [ -f $(ECO_RESULTS)/$(5) ] && [ "$$$$(cat $(ECO_RESULTS)/$(1).sha256 2>/dev/null)" = "$$$$hash" ]; then \
-	  echo "$(1): up to date"; \
-	else \
-	  echo "$(1): running"; \
-	  rm -f $(ECO_RESULTS)/$(1).sha256; \
-	  $(6) \
-	  test -f $(ECO_RESULTS)/$(5); \
-	  echo $$$$hash > $(ECO_RESULTS)/$(1).sha256; \
-	fi
-endef
-ECO_SYNTH_INPUTS = $(ECO_SOURCE)/rtl flow/constraints flow/config.mk flow/timing.mk $(wildcard flow/scripts/synth*)
-ECO_SYNTH = rm -f $(ECO_RESULTS)/clock_period.txt; \
-  $(ECO_ORFS) VERILOG_FILES="$(ECO_RTL)" do-yosys-canonicalize do-yosys;
-$(eval $(call eco_stage,eco-synth,eco-source,,$(ECO_SYNTH_INPUTS),1_2_yosys.v,$$(ECO_SYNTH)))
-
-# The ECO writes 6_1_fill.odb of variant eco, and the flow's final report and
-# GDS steps take it from there.
-ECO_FUNCTION = cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_start.odb; \
-  cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc; \
-  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco_function.tcl RUN_LOG_NAME_STEM=6_0_eco_function; \
-  cp $(ECO_RESULTS)/6_0_start.sdc $(ECO_RESULTS)/6_1_fill.sdc; \
-  cp $(ECO_RESULTS)/6_0_start.sdc $(ECO_RESULTS)/6_final.sdc; \
-  $(ECO_ORFS) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/scripts/final_report_pre.tcl do-6_report do-gds;
-$(eval $(call eco_stage,eco-function,final eco-synth,$(RESULTS)/final $(ECO_RESULTS)/eco-synth,eco flow,6_final.gds,$$(ECO_FUNCTION)))
-
 # RELEASE
-# The hand-off, the checks and make signoff take release 1.3 unless
-# RELEASE=1.2 is given, which takes the base layout and its configuration.
-RELEASE ?= 1.3
-ifeq ($(RELEASE),1.2)
+# The hand-off, the checks and make signoff take the layout of the stages above.
 FINAL_STAGE    := final
 FINAL_RESULTS   = $(RESULTS)
 FINAL_REPORTS   = $(REPORTS)
@@ -171,17 +103,12 @@ FINAL_ORFS      = $(ORFS)
 SYNTH_STAGE    := synth
 SYNTH_RESULTS   = $(RESULTS)
 SIGNOFF_CONFIG := signoff/barometer_uge.toml
-else ifeq ($(RELEASE),1.3)
-FINAL_STAGE    := eco-function
-FINAL_RESULTS   = $(ECO_RESULTS)
-FINAL_REPORTS   = $(ECO_REPORTS)
-FINAL_ORFS      = $(ECO_ORFS)
-SYNTH_STAGE    := eco-synth
-SYNTH_RESULTS   = $(ECO_RESULTS)
-SIGNOFF_CONFIG := signoff/barometer_uge_eco.toml
-else
-$(error RELEASE must be 1.2 or 1.3)
-endif
+
+# Single mutants of the ERROR logic against the bench (about 9 minutes on four
+# jobs; not in CI).
+.PHONY: error-mutants
+error-mutants:
+	tests/run_error_mutants.sh -j 4
 
 # HAND-OFF VIEWS
 # The LEF is the flow's abstract with its obstructions cut to the L. Its step also
@@ -470,7 +397,6 @@ endef
 # $(1) stage, $(2) database, $(3) results folder, $(4) variant
 $(eval $(call picture,place,3_place,$(RESULTS),$(FLOW_VARIANT)))
 $(eval $(call picture,final,6_final,$(RESULTS),$(FLOW_VARIANT)))
-$(eval $(call picture,eco-function,6_final,$(ECO_RESULTS),eco))
 
 # CI
 # CI stops after global placement: the hooks fail that stage on an

@@ -37,7 +37,7 @@ step() {
 signoff_partial() {
   local out=$1
   shift
-  signoff run "${eco_config:-signoff/barometer_uge.toml}" -j "$rtl_cores" "$@" --out "$out"
+  signoff run signoff/barometer_uge.toml -j "$rtl_cores" "$@" --out "$out"
   local status=$?
   test $status -eq 0 || return $status
   python3 - "$out/report.json" <<'PY'
@@ -67,33 +67,11 @@ step cases sh -c 'python3 model/gen_cases.py && git diff --exit-code -- tests/ca
 step units tests/run_units.sh
 step function signoff_partial build/ci/function --only lock,design,bench,coverage,mutants
 
-# RELEASE 1.3
-# The patch must apply, and its model and cases must hold in the patched copy.
-eco_source=build/eco/source
-step eco-source make eco-source
-step eco-model sh -c "cd $eco_source && python3 model/test_model.py && ! python3 model/test_model.py --self-check-bad"
-step eco-cases sh -c "rm -rf build/ci/eco-cases && cp -r $eco_source/tests/cases build/ci/eco-cases && \
-  python3 $eco_source/model/gen_cases.py && diff -r build/ci/eco-cases $eco_source/tests/cases"
-
 # IMPLEMENTATION THROUGH GLOBAL PLACEMENT
-# The bench of 1.3 runs beside synthesis and placement at the lowest priority.
-# Run after them it added four minutes; beside them it slows them by less.
-eco_function_start=$SECONDS
-echo "== eco-function (side by side): signoff_partial build/ci/function-eco --only lock,design,bench,coverage,mutants"
-{
-  status=0
-  eco_config=signoff/barometer_uge_eco.toml nice -n 19 bash -c "$(declare -f signoff_partial); rtl_cores=4; signoff_partial build/ci/function-eco --only lock,design,bench,coverage,mutants" \
-    >"$log_dir/eco-function.log" 2>&1 || status=$?
-  echo $SECONDS >"$log_dir/eco-function.end"
-  exit $status
-} &
-eco_function_pid=$!
 step place make ci-place NUM_CORES="$cores"
 
 # The checks on the placed database read it and write their own logs, so they
-# run side by side. They check the base build, which CI has synthesized and
-# placed: with release 1.3's default, the depth check would synthesize the
-# patched copy as well (3.7 more minutes in the CI of eaac2bc).
+# run side by side.
 declare -A tail_pid tail_start
 for name in early floorplan depth own-checks; do
   case $name in
@@ -102,11 +80,11 @@ for name in early floorplan depth own-checks; do
     depth) target=check-depth ;;
     own-checks) target=check-own-bad ;;
   esac
-  echo "== $name (side by side): make $target NUM_CORES=$cores RELEASE=1.2"
+  echo "== $name (side by side): make $target NUM_CORES=$cores"
   tail_start[$name]=$SECONDS
   {
     status=0
-    make "$target" NUM_CORES="$cores" RELEASE=1.2 >"$log_dir/$name.log" 2>&1 || status=$?
+    make "$target" NUM_CORES="$cores" >"$log_dir/$name.log" 2>&1 || status=$?
     echo $SECONDS >"$log_dir/$name.end"
     exit $status
   } &
@@ -119,11 +97,6 @@ for name in early floorplan depth own-checks; do
   end=$(cat "$log_dir/$name.end" 2>/dev/null || echo $SECONDS)
   result "$name" "$((tail_start[$name] + SECONDS - end))" "$tail_status"
 done
-
-eco_status=0
-wait "$eco_function_pid" || eco_status=$?
-end=$(cat "$log_dir/eco-function.end" 2>/dev/null || echo $SECONDS)
-result eco-function "$((eco_function_start + SECONDS - end))" "$eco_status"
 
 echo "ci: $passed passed, $failed failed"
 test "$failed" -eq 0

@@ -57,8 +57,3 @@ reason = "status snapshot, held until the next status request and copied on hclk
 what = "unread_input"
 names = ["hsize", "haddr[0]", "haddr[1]", "htrans[0]"]
 reason = "every access is a whole word, so the size and the byte offset are ignored, and a transfer is taken on htrans[1] alone (NONSEQ or SEQ)"
-
-[[allow]]
-what = "constant_output"
-names = ["hresp"]
-reason = "the register file never answers with an error, so hresp is always OKAY"
