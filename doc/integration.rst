@@ -162,7 +162,7 @@ no base cell. Nothing else changes at the boundary: the
 outline, the pins and their order, the supply pins and the clock ports are
 those of release 1.2. Inside the block, ``hreadyout`` still comes straight
 from its register, whose next state now also depends on the address decode,
-and the ``hclk`` scan chain is one flip-flop longer (716).
+and the ``hclk`` scan chain is one flip-flop longer.
 
 On R15, the first build of release 1.3, ``hresp`` leaves the block 322.0 ps
 after the ``hclk`` edge at the latest and 276.7 ps at the earliest at SS
@@ -193,7 +193,9 @@ both clocks at 10 ns with ``scan_en`` and ``test_mode`` high, and no chain
 needs a lockup latch at the top. ``scan_out`` is defined only in shift mode.
 ``test_mode`` disables the SRAMs, whose read data is then unknown, so pattern
 generation must take the SRAM outputs as unknown sources in capture. The
-interface note gives the chain order and lengths.
+stitcher lists the chains and their lengths in ``scan_chains.rpt`` of the
+flow's reports. Each ``core_clk`` chain holds about 870 flip-flops and the
+``hclk`` chain 716.
 
 Model estimates
 ---------------
@@ -207,6 +209,7 @@ Software
 --------
 
 Software writes the settings, then CTRL.START, and waits for the masks on
-the ``grp_`` link or polls STATUS.BUSY. A start while a sweep or its masks
-are pending is refused and counted. The orthogonality bits and norm windows
-of the last sweep can be read back from ORTH0 to ORTH3 and NORM0 to NORM7.
+the ``grp_`` link or polls STATUS.BUSY from 20 ``hclk`` cycles after the start
+write on. A start while a sweep or its masks are pending is refused and
+counted. The orthogonality bits and norm windows of the last sweep can be read
+back from ORTH0 to ORTH3 and NORM0 to NORM7.

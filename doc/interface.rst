@@ -83,20 +83,22 @@ status register.
   in ``SHORT_REPORTS``.
 - No ``fb_tlast`` on beat E (long report): the report is complete at beat E.
   Following beats are accepted and dropped up to and including the one with
-  ``fb_tlast``. Counted in ``LONG_REPORTS``.
+  ``fb_tlast``. Counted in ``LONG_REPORTS`` when beat E is taken.
 - A beat with ``fb_tuser[12]`` set while a report is open closes the open
   report as a short report (counted in ``SHORT_REPORTS``) and then opens a new
-  one. This covers a MAC that was reset in the middle of a report. A beat with
+  one. This covers a MAC that was reset in the middle of a report. A first
+  beat held back by a taken start closes an open report at once as a short
+  report, and is itself taken after the sweep's last bank read. A beat with
   ``fb_tuser[12]`` set among the dropped beats of a long report ends the
-  drop and opens a new report; the dropped beats are not orphans.
+  drop and opens a new report, and the dropped beats are not orphans.
 - A beat with ``fb_tuser[12]`` clear while no report is open is accepted and
   dropped. Counted in ``ORPHAN_BEATS``. After ``core_rst_n`` alone, the rest
   of a report that the MAC had started is dropped this way.
 
-The report interface writes one tone every two ``core_clk`` cycles, so a
-report of any length occupies the banks for 512 cycles plus a short pipeline
-latency. ``fb_tready`` falls as its input buffer fills, so the MAC sees about
-three beats accepted every eight cycles during a report.
+The report interface writes one tone every two ``core_clk`` cycles, and
+``fb_tready`` falls as its input buffer fills. A report of any length occupies
+the banks for 512 cycles plus a pipeline latency of at most 32 cycles, and a
+256-tone report sent at full rate is taken in at most 520 cycles.
 
 Steering vectors
 ----------------
@@ -212,7 +214,8 @@ no writable field, so a write to any of them gets the ERROR response as well.
 Such a write changes nothing, and such a read returns zero. Every other access
 gets OKAY. A read of CTRL returns zero, and a write to a read-only field of
 CTRL or STATUS (CTRL bits 31 to 1, STATUS bits other than 8) is taken and
-ignores those bits.
+ignores those bits. Bits outside the listed fields read zero and ignore
+writes.
 
 Release 1.2 and earlier answer every transfer with OKAY. There, reads of
 unmapped words return zero, and writes to them or to read-only fields have no
@@ -252,16 +255,19 @@ STATUS bits:
 - BUSY: a start has been taken by the core and its sweep or its masks are
   still pending.
 - FILL: the banks are being cleared after ``core_rst_n``.
-- CORE_RESET: ``core_rst_n`` is asserted.
+- CORE_RESET: ``core_rst_n`` is asserted, as seen by the register file
+  through its synchronizer.
 - REPORT_OPEN: a report's first beat was accepted and its last tone is not yet
   written.
-- START_CANCELLED: a start was withdrawn because ``core_rst_n`` was seen
-  before the core took it. Sticky, cleared by writing 1 or by ``hresetn``.
+- START_CANCELLED: a start met ``core_rst_n`` and the core did not take it
+  (see Resets). Sticky, cleared by writing 1 or by ``hresetn``.
 
-The counters, ORTH, NORM and STATUS bits 0 to 3 live in the core domain and are cleared
-by ``core_rst_n``. The counters saturate at 0xFFFF. They reach the register
-file through a free-running handshake, so a read shows the core state of at
-most 16 ``hclk`` cycles earlier.
+The counters, ORTH, NORM and STATUS bits 0, 1 and 3 live in the core domain
+and are cleared by ``core_rst_n``. The counters saturate at 0xFFFF. They reach
+the register file through a free-running handshake, so a read shows the core
+state of at most 16 ``hclk`` cycles earlier. The handshake keeps running while
+``core_rst_n`` is asserted, so reads during and after a core reset show the
+cleared state within the same bound.
 
 AHB-Lite transfers
 ~~~~~~~~~~~~~~~~~~
@@ -270,7 +276,11 @@ A transfer is taken when ``hsel``, ``htrans[1]`` and ``hready`` are high at an
 address phase, and never at an edge with ``hresetn`` low. Reads of mapped
 words have no wait state. Writes have none, except that a write to CTRL or to
 a setting (0x08 to 0x1C) waits with ``hreadyout`` low while a start handshake
-is in progress.
+is in progress. A settings write behind a start waits at most four ``hclk``
+cycles, and a CTRL write waits until the handshake has returned to idle, at
+most ten ``hclk`` cycles. A CTRL write after a request withdrawn because of
+``core_rst_n`` (see Resets) also waits until seven ``hclk`` cycles have passed
+since the withdrawal.
 
 A transfer that gets the ERROR response (see Registers) has a data phase of
 exactly two cycles:
@@ -301,17 +311,19 @@ not clear it, so the core always samples one whole image.
 
 The core takes the request within a few ``core_clk`` cycles, captures the
 image and acknowledges at once, before any wait for a report or for the bank
-clear. A settings write behind the start therefore waits for at most about
-four ``hclk`` cycles. If a sweep is pending at that moment (from a taken start
-until its last mask is accepted), the start is refused: the image is not used
-and REFUSED_STARTS counts it. Otherwise the sweep begins as soon as
+clear, so a settings write behind the start waits only for that acknowledge
+(see AHB-Lite transfers). If a sweep is pending at that moment (from a taken
+start until its last mask is accepted), the start is refused: the image is not
+used and REFUSED_STARTS counts it. Otherwise the sweep begins as soon as
 
 - the bank clear after ``core_rst_n`` has ended, and
 - no report is open (a report whose first beat was accepted before the start
   was taken is written to the end first, however long the MAC stalls it).
 
 A report whose first beat is offered after the start was taken waits with
-``fb_tready`` low until the sweep's last bank read. When the start and a first
+``fb_tready`` low until the sweep's last bank read. From the take of a start
+until the sweep's last bank read, ``fb_tready`` is high only for data beats of
+a report already open. Every other beat waits. When the start and a first
 beat meet within the synchronizer window, either order may occur, and a
 report is never split. Settings written during a sweep take effect at the next
 start.
@@ -335,10 +347,13 @@ other's reset state through a synchronizer.
 Reset      Minimum length Behaviour
 ========== ============== ==========================================================================
 core_rst_n 16 core_clk    ``fb_tready`` and ``grp_valid`` low, any sweep and open report abandoned,
-                          counters and STATUS bits 0 to 3 cleared. A start request that the core has
-                          not yet taken is withdrawn by the register file and flagged in
-                          START_CANCELLED once the reset is seen on ``hclk``. After release the eight
-                          banks are cleared in parallel in 256 cycles while ``fb_tready`` stays low.
+                          counters and STATUS bits 0, 1 and 3 cleared. A start request that the core
+                          has not taken is withdrawn and flagged in START_CANCELLED once the
+                          register file has seen the reset at two successive ``hclk`` edges. A start
+                          whose write completes while CORE_RESET reads 1 is dropped and flagged at
+                          once. A start that the core took before the reset is not flagged, and the
+                          reset ends its sweep. After release the eight banks are cleared in
+                          parallel in 256 cycles while ``fb_tready`` stays low.
 hresetn    4 hclk         ``hreadyout`` high, ``hrdata`` zero, ``hresp`` OKAY, settings to their reset
                           values, a request not yet taken by the core withdrawn, an ERROR response
                           abandoned. The holding image is not
@@ -346,20 +361,30 @@ hresetn    4 hclk         ``hreadyout`` high, ``hrdata`` zero, ``hresp`` OKAY, s
                           uses one whole image, and its sweep runs.
 ========== ============== ==========================================================================
 
-The minimum lengths cover the other clock: 16 ``core_clk`` cycles (13.3 ns)
-span more than the three ``hclk`` edges needed to see the core reset, and four
-``hclk`` cycles (10 ns) span more than the synchronizer and capture delay of
-a request already in flight to the core.
+The minimum lengths cover the other clock. 16 ``core_clk`` cycles (13.3 ns)
+span five ``hclk`` edges, so the register file sees the core reset at two
+successive edges even when an edge at either end falls in the synchronizer's
+sampling window. Four ``hclk`` cycles (10 ns) span more than the synchronizer
+and capture delay of a request already in flight to the core.
 
 The first access after each reset:
 
 - ``hresetn``: an AHB transfer whose address phase is in the first ``hclk``
-  cycle after release is taken, and a read returns reset values.
-- ``core_rst_n``: ``fb_tready`` rises when the bank clear ends, at most 264
+  cycle after release is taken, and a read of a setting returns its reset
+  value. A read of a core-domain register may return zero for the first 16
+  ``hclk`` cycles after release. The copy of the core state stays zero until
+  the first status handshake begun after release has returned, so a read
+  never shows core state from before the reset.
+- ``core_rst_n``: the release is the ``core_clk`` edge at which ``core_rst_n``
+  is driven high. ``fb_tready`` rises when the bank clear ends, at most 264
   ``core_clk`` cycles after release. A beat held valid from the first cycle
-  after release is taken then and not lost. A start written at any time
-  after release is taken, and its sweep waits for the clear. ``grp_valid``
-  stays low until a sweep has produced its first mask.
+  after release is taken then and not lost. A start whose write's data phase
+  ends at one of the first two rising ``hclk`` edges after the release is
+  dropped and flagged in START_CANCELLED. One that ends at the third edge
+  or later is taken, and its sweep waits for the bank clear. If the release
+  falls in the sampling window of an ``hclk`` edge, that edge may count as
+  before or after it. ``grp_valid`` stays low until a sweep has produced its
+  first mask.
 
 Because ``fb_tready`` and ``grp_valid`` are registers, a transfer can still
 complete on the edge at which ``core_rst_n`` is first sampled low. It belongs
@@ -379,9 +404,8 @@ with ``scan_en`` and ``test_mode`` high. The resets are synchronous and the
 scan multiplexer bypasses them, so their level does not matter during shift.
 Each scan flip-flop passes its inverted output to the next, so a chain of L
 flip-flops returns its input L cycles later, inverted when L is odd. The
-chains and their lengths are listed by the stitcher in ``scan_chains.rpt`` of
-the flow's reports, about 870 flip-flops on each ``core_clk`` chain and 715 on
-the ``hclk`` chain.
+chain lengths are listed by the stitcher and given in the integration notes
+(Barometer-UGE integration notes, Scan and test).
 
 ``scan_en`` also drives the test enable of every clock gate, so the gated
 registers shift with the others. ``test_mode`` disables the SRAMs, so their read
@@ -397,12 +421,12 @@ start and an open report                        the report finishes, then the sw
 start and a first beat in the same window       either order, and the report is never split
 report offered during a sweep                   waits with ``fb_tready`` low until the last bank read
 start while a sweep or its masks are pending    refused, counted in REFUSED_STARTS
-settings write during a start handshake         waits with ``hreadyout`` low until the acknowledge
+settings or CTRL write during a start handshake waits with ``hreadyout`` low (see AHB-Lite transfers)
 settings write during a sweep                   taken, used at the next start
 two reports for the two stations of one bank    each merge sees the other's written half; the read of a word
                                                 never overtakes a pending write to it
-``core_rst_n`` during a start handshake         request withdrawn and START_CANCELLED set, unless the core
-                                                took it first, in which case the reset ends that sweep
+``core_rst_n`` during a start handshake         START_CANCELLED set if the core did not take the start,
+                                                otherwise the reset ends its sweep
 ``hresetn`` during a start handshake            request withdrawn; if the core took it, the sweep runs with
                                                 the whole image
 transfer in the second cycle of an ERROR        taken as usual (the response of its own address decides);
