@@ -1294,6 +1294,246 @@ module barometer_uge_tb;
           "core_rst_n: beat held valid from the first cycle after release taken %0d cycles after release", edges));
   endtask
 
+  // START AGAINST THE RELEASE OF CORE_RST_N
+  // H1 is the hclk edge that ends the data phase of the start write. A position counts core_clk
+  // edges from the last one at or before H1 to the edge that releases core_rst_n.
+  localparam int HCLK_PS = 2500;
+  localparam int RELEASE_LEAD = 16;              // hclk edges from the first edge of a trial to H1
+  localparam int RELEASE_HOLD = 30;              // core_clk cycles of core_rst_n low
+  localparam int RELEASE_FIRST = -9;
+  localparam int RELEASE_LAST = 9;
+  localparam int FABRIC_HOLD = 48;               // hclk cycles of hresetn low
+
+  int release_phases [6] = '{50, 189, 328, 467, 606, 745};   // ps from a core_clk edge to H1
+  int core_period_ps;
+  int core_rise_ps;                              // first rising edge of core_clk
+
+  // $realtime goes through a real variable because Verilator drops its fraction when it is
+  // scaled in the same expression.
+  function automatic longint now_ps();
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  function automatic int core_phase(longint time_ps);
+    return int'((time_ps - core_rise_ps) % core_period_ps);
+  endfunction
+
+  // An hclk edge slips 1 ps a cycle against core_clk (2,500 ps against three 833 ps cycles), so
+  // any phase comes round within one core_clk period of hclk cycles.
+  task automatic wait_phase(int phase);
+    for (int k = 0; k <= 2 * core_period_ps; k++) begin
+      @(posedge hclk);
+      if ((core_phase(now_ps() + HCLK_PS * RELEASE_LEAD) - phase + core_period_ps) % core_period_ps < 4)
+        return;
+    end
+  endtask
+
+  // Called right after an hclk edge. The hclk edges after the release are counted from the rise
+  // of core_rst_n, 100 ps after its edge, because an hclk edge in between still samples it low.
+  task automatic release_trial(int position, output int phase, output int edges, output transfer_t op,
+                               output bit busy, output logic [31:0] status);
+    transfer_t list [$];
+    longint first_ps;
+    longint h1_ps;
+    longint write_end_ps;
+    longint release_ps;
+    int lead;
+
+    first_ps = now_ps();
+    h1_ps = first_ps + HCLK_PS * RELEASE_LEAD;
+    phase = core_phase(h1_ps);
+    lead = int'((h1_ps - phase - first_ps + core_phase(first_ps)) / core_period_ps) + position - RELEASE_HOLD - 1;
+    list = {write_op(CTRL, 32'h1)};
+    fork
+      begin
+        wait_fabric(RELEASE_LEAD - 2);
+        ahb.run(list);
+        write_end_ps = now_ps();
+      end
+      begin
+        wait_core(lead);
+        core_reset(RELEASE_HOLD);
+        release_ps = now_ps();
+      end
+    join
+    op = list[0];
+    if (write_end_ps != h1_ps + 100 || release_ps != h1_ps - phase + position * core_period_ps + 100)
+      fail($sformatf("bench: trial at position %0d missed its edges", position));
+    edges = h1_ps < release_ps ? 0 : int'((h1_ps - release_ps) / HCLK_PS) + 1;
+
+    // Taken or not, read STATUS until the start would show in BUSY
+    list = {};
+    repeat (STATUS_DELAY)
+      list.push_back(read_op(STATUS));
+    ahb.run(list);
+    busy = 1'b0;
+    foreach (list[k])
+      busy |= list[k].data[BUSY];
+    status = list[list.size() - 1].data;
+  endtask
+
+  task automatic test_start_release();
+    transfer_t op;
+    logic [31:0] status;
+    string outcome;
+    string outcomes;
+    longint first_cycle;
+    int phase;
+    int edges;
+    int taken;
+    int withdrawn;
+    int errors_before;
+    bit busy;
+
+    taken = 0;
+    withdrawn = 0;
+    errors_before = total_failures();
+    first_cycle = core_cycle;
+    for (int position = RELEASE_FIRST; position <= RELEASE_LAST; position++) begin
+      outcomes = "";
+      foreach (release_phases[p]) begin
+        ahb.write(STATUS, 32'h100);
+        wait_phase(release_phases[p]);
+        release_trial(position, phase, edges, op, busy, status);
+        if (!(op.done && op.wait_cycles == 0 && op.response == OKAY))
+          fail($sformatf("CHECK RELEASE start write at position %0d, phase %0d ps: not completed with OKAY and no wait",
+                         position, phase));
+        if (busy) begin
+          outcome = "taken";
+          taken++;
+        end else begin
+          outcome = "withdrawn";
+          withdrawn++;
+        end
+        if (busy == status[START_CANCELLED] || busy != (edges >= 3))
+          fail($sformatf("CHECK RELEASE start ending at hclk edge %0d after the release of core_rst_n (position %0d, phase %0d ps) %s with START_CANCELLED %0b, STATUS 0x%03h",
+                         edges, position, phase, outcome, status[START_CANCELLED], status));
+        outcomes = {outcomes, $sformatf(" %0d:%0d%s", phase, edges, busy ? "T" : "W")};
+
+        // End a taken sweep before the next trial
+        if (busy)
+          core_reset(16);
+        wait_clear();
+        if (observed_masks.size() != 0 || grp_valid)
+          fail($sformatf("CHECK RELEASE mask sent after the start at position %0d, phase %0d ps", position, phase));
+        observed_masks.delete();
+      end
+      $display("release at %0d core_clk edges from H1, phase in ps:hclk edges to H1, taken or withdrawn:%s", position, outcomes);
+    end
+    check(total_failures() == errors_before, "RELEASE", $sformatf(
+          "start against the release of core_rst_n at %0d positions and phases %0d to %0d ps: a sweep exactly when START_CANCELLED reads 0, taken from the third hclk edge on (%0d taken, %0d withdrawn, %0d core_clk cycles)",
+          RELEASE_LAST - RELEASE_FIRST + 1, release_phases[0], release_phases[$size(release_phases) - 1], taken,
+          withdrawn, core_cycle - first_cycle));
+  endtask
+
+  // READS AFTER A LONG HRESETN
+  // Entered with no report open and the masks of a sweep waiting on grp_ready. The sweep ends and
+  // three orphan beats arrive early in the reset, so a read after it may show the reset values or
+  // the core state after them, never the state from before.
+  task automatic reads_after_fabric_reset();
+    transfer_t list [$];
+    logic [31:0] count;
+    logic [31:0] status;
+    longint end_ps;
+    longint release_ps;
+    string text;
+    bit four;
+    bit stale;
+    bit busy;
+
+    feedback.push_orphans(1);
+    feedback.drain();
+    wait_fabric(20);
+    list = {read_op(ORPHAN_BEATS), read_op(STATUS)};
+    ahb.run(list);
+    check(list[0].data == 32'd1 && list[1].data[BUSY] && !list[1].data[START_CANCELLED], "FABRIC",
+          "one orphan beat counted and the sweep pending with START_CANCELLED clear before hresetn");
+
+    end_ps = 0;
+    fork
+      begin
+        @(posedge hclk);
+        #0.1 hresetn = 1'b0;
+        repeat (FABRIC_HOLD) @(posedge hclk);
+        #0.1 hresetn = 1'b1;
+        release_ps = now_ps();
+        settings = reset_settings();
+        list = {};
+        repeat (10) begin
+          list.push_back(read_op(ORPHAN_BEATS));
+          list.push_back(read_op(STATUS));
+        end
+        ahb.run(list);
+      end
+      begin
+        wait_fabric(3);
+        feedback.push_orphans(3);
+        stall_percent = 0;
+        feedback.drain();
+        for (int k = 0; k < 2000 && end_ps == 0; k++) begin
+          @(posedge core_clk);
+          if (observed_masks.size() > 0 && observed_masks[observed_masks.size() - 1][16])
+            end_ps = now_ps();
+        end
+      end
+    join
+    if (end_ps == 0 || end_ps > release_ps - 17 * HCLK_PS)
+      fail("bench: sweep did not end early in hresetn");
+
+    text = "";
+    four = 1'b0;
+    stale = 1'b0;
+    busy = 1'b0;
+    for (int k = 0; k < list.size(); k += 2) begin
+      count = list[k].data;
+      status = list[k + 1].data;
+      text = {text, $sformatf(" %0d/%03h", count, status)};
+      if (!list[k].done || !(count == 32'd4 || (count == 32'd0 && !four)))
+        stale = 1'b1;
+      four |= count == 32'd4;
+      busy |= status[BUSY];
+    end
+    $display("ORPHAN_BEATS/STATUS from the first cycle after the release of hresetn:%s", text);
+    check(!stale && four, "FABRIC", $sformatf(
+          "ORPHAN_BEATS from the first hclk cycle after a %0d-cycle hresetn reads 0 then 4, never the 1 from before the reset",
+          FABRIC_HOLD));
+    check(!busy, "FABRIC", "BUSY of the sweep that ended early in hresetn does not come back after it");
+  endtask
+
+  // A start ending at the third hclk edge after the release runs to its last mask, which waits on
+  // grp_ready until the reads after hresetn begin.
+  task automatic test_release_sweep();
+    sweep_result expected;
+    sweep_result observed;
+    sweep_result candidates [$];
+    transfer_t op;
+    logic [31:0] status;
+    int phase;
+    int edges;
+    bit busy;
+
+    write_settings(random_settings());
+    stall_percent = 100;
+    ahb.write(STATUS, 32'h100);
+    wait_phase(release_phases[2]);
+    release_trial(-6, phase, edges, op, busy, status);
+    check(op.done && edges == 3 && busy && !status[START_CANCELLED], "RELEASE", $sformatf(
+          "start ending at the third hclk edge after the release (phase %0d ps) taken, START_CANCELLED clear", phase));
+    expected = model.sweep(settings);
+    wait (grp_valid === 1'b1);
+
+    reads_after_fabric_reset();
+    collect_sweep(observed);
+    candidates = {expected};
+    void'(match_sweep("RELEASE", "start at the third hclk edge after the release: masks accepted, ORTH and NORM",
+                      observed, candidates));
+    check_counters("RELEASE", 0, 1);
+    read_status(status);
+    check(status == 32'h0, "RELEASE", $sformatf("STATUS 0x%03h after the sweep: BUSY and START_CANCELLED clear", status));
+  endtask
+
   // EACH RESET ALONE IN MID-TRAFFIC
   int traffic_stations [8] = '{0, 2, 5, 8, 11, 13, 14, 15};
 
@@ -1376,6 +1616,10 @@ module barometer_uge_tb;
                       observed, candidates));
     check_counters("RESET", 0, 1);
     check_idle_status("RESET");
+
+    // Start written as core_rst_n is released
+    test_start_release();
+    test_release_sweep();
   endtask
 
   // MINIMUM-LENGTH RESETS FROM A RANDOM STATE
@@ -1594,6 +1838,8 @@ module barometer_uge_tb;
     high_ps = int'(period_ns * 500.0);
     low_ps = int'(period_ns * 1000.0) - high_ps;
     offset_ps = 173 + (seed * 1657) % 2281;
+    core_period_ps = high_ps + low_ps;
+    core_rise_ps = low_ps;
     $display("test %s seed %0d: core_clk %0d ps, hclk 2500 ps from %0d ps, LANES %0d", test, seed,
              high_ps + low_ps, offset_ps, LANES);
 
