@@ -195,7 +195,7 @@ needs a lockup latch at the top. ``scan_out`` is defined only in shift mode.
 generation must take the SRAM outputs as unknown sources in capture. The
 stitcher lists the chains and their lengths in ``scan_chains.rpt`` of the
 flow's reports. Each ``core_clk`` chain holds about 870 flip-flops and the
-``hclk`` chain 716.
+``hclk`` chain 718 (run R17).
 
 Model estimates
 ---------------

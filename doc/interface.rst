@@ -375,8 +375,9 @@ The first access after each reset:
   ``hclk`` cycles after release. The copy of the core state stays zero until
   the first status handshake begun after release has returned, so a read
   never shows core state from before the reset.
-- ``core_rst_n``: the release is the ``core_clk`` edge at which ``core_rst_n``
-  is driven high. ``fb_tready`` rises when the bank clear ends, at most 264
+- ``core_rst_n``: the release is the rise of ``core_rst_n``, launched by a
+  ``core_clk`` edge. Cycles of ``core_clk`` count from that edge, and edges of
+  ``hclk`` from the rise itself. ``fb_tready`` rises when the bank clear ends, at most 264
   ``core_clk`` cycles after release. A beat held valid from the first cycle
   after release is taken then and not lost. A start whose write's data phase
   ends at one of the first two rising ``hclk`` edges after the release is

@@ -20,6 +20,7 @@
 
 namespace eval uge {
   variable port_cell_limit 10.0          ;# um, pin centre to cell origin, Manhattan
+  variable port_cell_hold 8.0            ;# um, beyond which a cell is put back
 }
 
 # Centre of a port's first pin, in database units.
@@ -56,16 +57,19 @@ proc uge::port_cells {} {
   return $entries
 }
 
-# Moves the one cell of each single-cell port net that lies beyond the limit to
-# its pin, unplaced cells and macros excepted. Returns the number moved.
+# Moves the one cell of each single-cell port net that lies beyond the hold
+# distance to its pin, unplaced cells and macros excepted. Returns the number
+# moved. The hold distance is 2 um inside the limit because detailed placement
+# still moves the cell when it legalizes the stage: R17 left fb_tuser[7]'s
+# buffer at 9.9 um after global placement and the legalizer put it at 10.3 um.
 proc uge::hold_port_cells {stage} {
-  variable port_cell_limit
+  variable port_cell_hold
   set block [ord::get_db_block]
   set scale [expr {double([$block getDbUnitsPerMicron])}]
   set moved 0
   foreach entry [port_cells] {
     lassign $entry name net cells farthest
-    if {[llength $cells] != 1 || $farthest < $port_cell_limit} continue
+    if {[llength $cells] != 1 || $farthest < $port_cell_hold} continue
     set inst [lindex $cells 0 0]
     if {[[$inst getMaster] getType] eq "BLOCK" || [$inst getPlacementStatus] ni {PLACED SUGGESTED}} continue
     lassign [pin_centre [$block findBTerm $name]] pin_x pin_y
