@@ -33,6 +33,8 @@ R15   3b78f7d* GDS, ECO,    +7.4      0.0        1.8  0        0     8,477      
                signoff
 R16   ed61376  GDS, ECO,    +7.4      0.0        1.8  0        0     8,477       66,191  r16_release13_signoff.rst
                signoff
+R17   6fd68d3  GDS, signoff +4.3      0.0        5.5  0        0     8,353       60,863  r18_release14_build.rst
+R18   13b527a  GDS, signoff +5.2      0.0        9.0  0        0     8,350       60,824  r18_release14_build.rst
 ===== ======== ============ ========= ========== ==== ======== ===== =========== ======= ===================================
 
 R08 and R09 (marked *) ran on the flow changes before they were committed in
@@ -46,7 +48,11 @@ built release 1.2 from an empty folder with ``make final`` at 1a82f01 and ran
 up to date by their hashes; its base equals R13's, so its area and cells are
 R14's. R16 is one ``make signoff`` at ed61376 from an empty folder; its
 base and ECO DEF files and netlists equal R15's byte for byte, so its area
-and cells are R15's. Area is the standard-cell area with taps (macros excluded), and for R01 the
+and cells are R15's. R17 and R18 are the new layout of release 1.4 from the
+tree's RTL: R17 ran ``make signoff-checks`` at dd1b20a, whose layout inputs
+equal 6fd68d3's, and R18 ran ``make final`` in a copy of R17's folder, whose
+synthesis was up to date by its hash. From R17 on, cells count the placed
+instances of the sign-off report. Area is the standard-cell area with taps (macros excluded), and for R01 the
 synthesized standard-cell area. Cells are the placed instances without the
 macros, and for R01 the synthesized cells. R04r is the R04 database after the
 flow's post-placement setup repair.

@@ -1,18 +1,18 @@
 name,figure,value
 barometer_uge,bench_sweep_cycles,17468
-barometer_uge,cell_area_um2,8299.64
+barometer_uge,cell_area_um2,8350.14
 barometer_uge,core_area_um2,53934.3
 barometer_uge,die_area_um2,56015.2
 barometer_uge,excepted_endpoints,2264
 barometer_uge,exceptions,5
-barometer_uge,hold_slack_ns,0.004015
+barometer_uge,hold_slack_ns,0.008967
 barometer_uge,max_delays_ns,10.833
 barometer_uge,period_ns,0.833
-barometer_uge,power_mw,83.7202
-barometer_uge,setup_slack_ns,0.007394
-barometer_uge,synth_cells,55002
-barometer_uge,timed_endpoints,29856
-barometer_uge,wire_length_um,494016
+barometer_uge,power_mw,83.6432
+barometer_uge,setup_slack_ns,0.005169
+barometer_uge,synth_cells,54743
+barometer_uge,timed_endpoints,29870
+barometer_uge,wire_length_um,480745
 barometer_uge_eco,bench_sweep_cycles,17468
 barometer_uge_eco,cell_area_um2,8301.17
 barometer_uge_eco,core_area_um2,53934.3
