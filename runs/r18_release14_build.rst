@@ -122,8 +122,11 @@ views give every port group within 1.13 ps of the netlist at SS and 0.75 ps
 at FF.
 
 ``signoff run signoff/barometer_uge.toml -j 12 -D flow=build/flow
---release --out build/signoff/release`` on R18's build, excerpt in
-``r18_release.txt``.
+--release --out build/signoff/release`` on R18's build (05:37 to 05:56
+UTC), excerpt in ``r18_release.txt``::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS barometer_uge: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 What failed or went unchecked
 -----------------------------
