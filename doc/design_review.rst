@@ -9,7 +9,10 @@ review of the ERROR response of release 1.3 in the interface note and of its
 functional ECO in the plan. This table keeps each finding, the fix now in the design, and the test
 or run that covers it. Bench runs are named by their plusargs (for example
 ``test=resets``), and the checks inside a run print ``CHECK`` lines that carry
-the finding's ID.
+the finding's ID. The tests of DR24 to DR27 name the functional ECO of release 1.3,
+which runs at commit 6cd3f67. Release 1.4 synthesizes the same logic from
+``rtl/``, where sign-off's ``equiv``, ``rtl`` and ``gatesim`` and the
+``test=settings`` run cover it.
 
 ===== ======== ============================================== ============================================== ============================================
 ID    Severity Failing case                                   Fix                                            Covered by

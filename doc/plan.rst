@@ -413,6 +413,11 @@ signed-off layout of release 1.2. The change is made as an ECO on the routed
 database rather than by a new implementation, so that the layout of 1.2 keeps
 every cell and wire it has, and only what the change needs is added.
 
+This section describes release 1.3 as built at commit 6cd3f67, where its
+patch, ECO script and sign-off configuration run. Release 1.4 carries the
+ERROR response and the register-file mends in ``rtl/`` and is laid out anew
+by the flow, so none of the steps below is part of its build.
+
 Source and start
 ~~~~~~~~~~~~~~~~
 

@@ -99,12 +99,6 @@ netlist of 1.4 has 54,751 cells and 7,632.8 um2 after scan replacement,
   diverged (GPL-0304). `grp_ready` met its 300 ps budget with +76.3 ps at
   SS on R13's layout; R18's `grp_` port groups pass the hand-off check, and
   their internal margins were not read again.
-- CI's time depends on the machine's speed at the hour. Release 1.4 drops
-  the patched copy and its bench from CI (15 steps to 11). Its CI on a clean
-  clone of b3ce657 with an empty HOME passed 11 of 11 in 15.6 min
-  (placement 673 s, the bench with coverage and mutants 197 s), beside the
-  sign-off `--release` run of R18 on twelve jobs, so the figure is not one
-  of CI alone.
 - The timing ECO `make eco-route`, which clears the untouched nets' guides,
   is still off the path to `final`: its one test on R07's database stopped in
   the router's third pass, and it has not run since.
@@ -124,8 +118,7 @@ netlist of 1.4 has 54,751 cells and 7,632.8 um2 after scan replacement,
 
 ## Release 1.4
 
-Release 1.4 is the commit that adds R18's release-run record and this
-section: the RTL, constraints and flow of R18 (13b527a; the commits after it add only R18's records and the documents),
+Release 1.4 is commit 928d7dc: the RTL, constraints and flow of R18 (13b527a; the commits after it add only R18's records and the documents),
 the hand-off views that `make handoff` writes from R18's build, and the
 records in `runs/`. It mends two faults of the register file that releases
 1.0 to 1.3 have:
@@ -145,6 +138,12 @@ the pins and their order and the supply pins come from the same unchanged
 scripts as in 1.2 and 1.3 (the files were not compared), and the timing
 views, the netlist and the parasitics are new. Two flip-flops join the
 `hclk` scan chain (718). Release 1.4 is signed off and replaces 1.3.
+
+CI drops the patched copy of 1.3 and its bench (15 steps to 11). Alone on a
+clean clone of 928d7dc with an empty HOME it passed 11 of 11 in 13.1 min
+(placement 566 s, the bench with coverage and mutants 161 s), within the 20
+minutes asked for; on b3ce657, beside the `--release` run of R18, it took
+15.6 min.
 
 ## Release 1.3
 
