@@ -374,9 +374,11 @@ module ahb_regs (
     .gated_clk   (snapshot_clk)
   );
 
+  // The bank writer holds its fill flag set through core_rst_n so that the clear starts at the
+  // release, so FILL is masked here to read 0 in the reset like the other core fields.
   always_ff @(posedge snapshot_clk) begin
     snapshot_q <= {result_norm, result_orth, sweep_count, orphan_count, long_count, short_count,
-                   refused_count, status_report_open, status_fill, status_busy};
+                   refused_count, status_report_open, status_fill & core_rst_n, status_busy};
   end
 
   // STATUS COPY (HCLK SIDE)
