@@ -1534,6 +1534,214 @@ module barometer_uge_tb;
     check(status == 32'h0, "RELEASE", $sformatf("STATUS 0x%03h after the sweep: BUSY and START_CANCELLED clear", status));
   endtask
 
+  // STATUS THROUGH CORE_RST_N
+  // STATUS is read at every hclk edge from a few cycles before the assertion until well after
+  // the bank clear. The reads go back to back with no wait state, so read k ends its data phase
+  // at the (k + 2)-th hclk edge after the edge that begins the poll.
+  localparam int READ_BOUND = 16;                // hclk cycles for a read to show the core state
+  localparam int POLL_LEAD = 4;                  // hclk edges polled before the reset begins
+  localparam int POLL_TAIL = 12;                 // reads after the clear and READ_BOUND
+
+  int poll_holds [5] = '{20, 40, 75, 130, 200};  // core_clk cycles of core_rst_n low
+
+  function automatic string edge_text(longint read_ps, longint event_ps, string event_name);
+    if (read_ps < event_ps)
+      return $sformatf("%0d hclk edges before the %s", int'((event_ps - read_ps + HCLK_PS - 1) / HCLK_PS), event_name);
+    return $sformatf("hclk edge %0d after the %s", int'((read_ps - event_ps) / HCLK_PS) + 1, event_name);
+  endfunction
+
+  // kind 0 starts from idle, 1 from a running sweep, 2 from the bank clear of an earlier reset,
+  // and shift delays the assertion by whole core_clk cycles. FILL is already clear before the
+  // assertion in kinds 0 and 1, so there every read up to the release must show it clear, while
+  // kind 2 is judged only from READ_BOUND cycles after the assertion.
+  task automatic poll_trial(int kind, int hold, int shift, output int judged);
+    transfer_t list [$];
+    int faults [4];                              // FILL up to the release, CORE_RESET, value, FILL after
+    string first_fault [4];
+    logic [3:0] broken;
+    logic [31:0] status;
+    logic [31:0] previous;
+    longint first_ps;
+    longint read_ps;
+    longint assert_ps;
+    longint release_ps;
+    longint window_ps;
+    longint idle_ps;
+    int reads;
+    int count;
+    int cleared;
+    int filled;
+    int after;
+    string situation;
+    string name;
+    string trace;
+    string text;
+    bit back_to_back;
+    bit busy_before;
+    bit fill_before;
+
+    case (kind)
+      0: situation = "from idle";
+      1: situation = "during a sweep";
+      default: situation = "in the bank clear of an earlier reset";
+    endcase
+    name = $sformatf("%0d-cycle core_rst_n %s", hold, situation);
+    reads = POLL_LEAD + 2 + (shift + 1 + hold + CLEAR_CYCLES) * core_period_ps / HCLK_PS + READ_BOUND + POLL_TAIL;
+    repeat (reads)
+      list.push_back(read_op(STATUS));
+
+    @(posedge hclk);
+    first_ps = now_ps();
+    fork
+      ahb.run(list);
+      begin
+        wait_fabric(POLL_LEAD);
+        wait_core(shift);
+        core_reset(hold);
+        release_ps = now_ps();
+      end
+    join
+    assert_ps = release_ps - hold * core_period_ps;
+    window_ps = assert_ps + READ_BOUND * HCLK_PS;
+    idle_ps = release_ps + CLEAR_CYCLES * core_period_ps + READ_BOUND * HCLK_PS;
+
+    // Judge each read by the edge that ends it
+    faults = '{0, 0, 0, 0};
+    judged = 0;
+    cleared = 0;
+    filled = 0;
+    after = 0;
+    back_to_back = 1'b1;
+    busy_before = 1'b0;
+    fill_before = 1'b0;
+    trace = "";
+    count = 0;
+    foreach (list[k]) begin
+      status = list[k].data;
+      read_ps = first_ps + (k + 2) * HCLK_PS;
+      back_to_back &= list[k].done && list[k].wait_cycles == 0 && list[k].response == OKAY;
+      broken = '0;
+      if (read_ps < assert_ps) begin
+        busy_before |= status[BUSY];
+        fill_before |= status[FILL];
+      end
+      if (read_ps <= release_ps && (kind != 2 || read_ps >= window_ps)) begin
+        cleared++;
+        broken[0] = status[FILL];
+      end
+      if (read_ps >= window_ps && read_ps <= release_ps) begin
+        judged++;
+        broken[1] = !status[CORE_RESET];
+        broken[2] = status != 32'h004;
+      end
+      if (read_ps > release_ps && read_ps < idle_ps && status[FILL])
+        filled++;
+      if (read_ps >= idle_ps) begin
+        after++;
+        broken[3] = status[FILL];
+      end
+      if (broken != '0) begin
+        if (read_ps <= release_ps)
+          text = $sformatf("STATUS 0x%03h at %s", status, edge_text(read_ps, assert_ps, "assertion"));
+        else
+          text = $sformatf("STATUS 0x%03h at %s", status, edge_text(read_ps, release_ps, "release"));
+        foreach (faults[r])
+          if (broken[r]) begin
+            if (faults[r] == 0)
+              first_fault[r] = text;
+            faults[r]++;
+          end
+      end
+
+      // Runs of one value, with the assertion and the release marked
+      if (k > 0 && (status != previous || read_ps - HCLK_PS < assert_ps && read_ps >= assert_ps
+                    || read_ps - HCLK_PS < release_ps && read_ps >= release_ps)) begin
+        trace = {trace, $sformatf(" %03hx%0d", previous, count)};
+        count = 0;
+      end
+      if (read_ps - HCLK_PS < assert_ps && read_ps >= assert_ps)
+        trace = {trace, " A"};
+      if (read_ps - HCLK_PS < release_ps && read_ps >= release_ps)
+        trace = {trace, " R"};
+      previous = status;
+      count++;
+    end
+    trace = {trace, $sformatf(" %03hx%0d", previous, count)};
+    $display("STATUS through a %s, next hclk edge %0d ps after the assertion and %0d ps after the release:%s", name,
+             (HCLK_PS - (assert_ps - first_ps) % HCLK_PS) % HCLK_PS,
+             (HCLK_PS - (release_ps - first_ps) % HCLK_PS) % HCLK_PS, trace);
+
+    // The poll must have covered what it judges
+    if (!back_to_back)
+      fail($sformatf("bench: STATUS reads through the %s not back to back", name));
+    if (kind == 1 && !busy_before)
+      fail($sformatf("bench: no sweep pending before the %s", name));
+    if (kind == 2 && !fill_before)
+      fail($sformatf("bench: FILL not seen before the %s", name));
+    if (release_ps - window_ps >= HCLK_PS && judged == 0)
+      fail($sformatf("bench: no read judged in the %s", name));
+    if (after == 0)
+      fail($sformatf("bench: poll ended before the bank clear after the %s", name));
+
+    if (faults[0] > 0)
+      fail($sformatf("CHECK FILL %s: FILL read 1 in %0d of %0d reads up to the release, first %s", name,
+                     faults[0], cleared, first_fault[0]));
+    if (faults[1] > 0)
+      fail($sformatf("CHECK FILL %s: CORE_RESET read 0 in %0d of %0d reads from %0d hclk cycles after the assertion to the release, first %s",
+                     name, faults[1], judged, READ_BOUND, first_fault[1]));
+    if (faults[2] > 0)
+      fail($sformatf("CHECK FILL %s: STATUS not 0x004 in %0d of %0d reads from %0d hclk cycles after the assertion to the release, first %s",
+                     name, faults[2], judged, READ_BOUND, first_fault[2]));
+    if (filled == 0)
+      fail($sformatf("CHECK FILL %s: FILL never read 1 in the bank clear after the release", name));
+    if (faults[3] > 0)
+      fail($sformatf("CHECK FILL %s: FILL read 1 in %0d of %0d reads after the bank clear, first %s", name,
+                     faults[3], after, first_fault[3]));
+    if (list[reads - 1].data != 32'h000)
+      fail($sformatf("CHECK FILL %s: STATUS 0x%03h at the end of the poll, not idle", name, list[reads - 1].data));
+  endtask
+
+  task automatic test_fill_reset();
+    logic [31:0] status;
+    int errors_before;
+    int trials;
+    int judged;
+    int total_judged;
+
+    errors_before = total_failures();
+    trials = 0;
+    total_judged = 0;
+    for (int kind = 0; kind < 3; kind++) begin
+      foreach (poll_holds[h]) begin
+        // The phases go five apart, 695 ps on: an hclk edge slips 1 ps a cycle and a trial takes
+        // 150 to 600 hclk cycles, so the next phase comes round soon after it.
+        wait_phase(release_phases[trials * 5 % $size(release_phases)]);
+        if (kind == 0) begin
+          read_status(status);
+          if (status != 32'h000)
+            fail($sformatf("bench: STATUS 0x%03h before the %0d-cycle core_rst_n from idle", status, poll_holds[h]));
+        end else if (kind == 1) begin
+          start();
+          wait_core(300 + 200 * h);
+        end else begin
+          core_reset(16);
+          wait_core(50 + 40 * h);
+        end
+
+        poll_trial(kind, poll_holds[h], trials % 3, judged);
+        trials++;
+        total_judged += judged;
+        if (observed_masks.size() != 0 || grp_valid)
+          fail($sformatf("CHECK FILL mask sent after the %0d-cycle core_rst_n", poll_holds[h]));
+        observed_masks.delete();
+        wait_clear();
+      end
+    end
+    check(total_failures() == errors_before, "FILL", $sformatf(
+          "STATUS read at every hclk edge through %0d core resets of %0d to %0d core_clk cycles from idle, during a sweep and in a bank clear: FILL 0, CORE_RESET 1 and STATUS 0x004 from %0d hclk cycles after the assertion to the release (%0d reads), FILL 1 in the clear and 0 after it",
+          trials, poll_holds[0], poll_holds[$size(poll_holds) - 1], READ_BOUND, total_judged));
+  endtask
+
   // EACH RESET ALONE IN MID-TRAFFIC
   int traffic_stations [8] = '{0, 2, 5, 8, 11, 13, 14, 15};
 
@@ -1616,6 +1824,9 @@ module barometer_uge_tb;
                       observed, candidates));
     check_counters("RESET", 0, 1);
     check_idle_status("RESET");
+
+    // STATUS read through core resets
+    test_fill_reset();
 
     // Start written as core_rst_n is released
     test_start_release();
