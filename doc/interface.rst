@@ -254,7 +254,8 @@ STATUS bits:
 
 - BUSY: a start has been taken by the core and its sweep or its masks are
   still pending.
-- FILL: the banks are being cleared after ``core_rst_n``.
+- FILL: the banks are being cleared after the release of ``core_rst_n``. It
+  reads 0 while the reset is asserted.
 - CORE_RESET: ``core_rst_n`` is asserted, as seen by the register file
   through its synchronizer.
 - REPORT_OPEN: a report's first beat was accepted and its last tone is not yet
