@@ -27,18 +27,22 @@ grep -q '<= wd_in;' "$out/fakeram_256x128.v"
 # The kit's cell models are written for the regular Vt, and the other flavours behave alike.
 sed -E 's/_ASAP7_75t_(L|SL|SRAM)\b/_ASAP7_75t_R/g' "$netlist" > "$out/netlist.v"
 
-# ACCUMULATOR POWER-UP VALUE
+# POWER-UP VALUES
 # The lane accumulators have no reset, because the first sum of every pass loads them. After
 # synthesis that load is merged into the adder, and an unknown accumulator bit reaches its own
 # next value on several paths that four-state simulation cannot cancel, so the X would outlive
 # every pass although the gates clear it. Their inputs are held at zero while the core reset is
 # asserted, and they take that value only if the lane clock gate is open in reset.
+# The square register of the orthogonality compare has no reset either, because step 4 of every
+# compare loads it before it is read. Synthesis can merge that load into the step-5 adder in the
+# same way (square_q[1] in the netlists of R19), so its inputs are held at zero in reset too. It
+# is clocked by core_clk without a gate, so it always takes that value.
 awk -v quote="'" '
   /^ *S?DF[FH][A-Za-z0-9_]* / { instance = $2; data = ""; output = ""; next }
   instance != "" && /^ *\.D\(/ { data = $0; sub(/^[^(]*\(/, "", data); sub(/\),? *$/, "", data) }
   instance != "" && /^ *\.QN?\(/ { output = $0 }
   instance != "" && /\);/ {
-    if ((instance output) ~ /u_corr_lane\.acc_(re|im)_q/ && data !~ /^[0-9]/)
+    if ((instance output) ~ /u_corr_lane\.acc_(re|im)_q|u_orth_norm\.square_q/ && data !~ /^[0-9]/)
       print "    force dut." data " = 1" quote "b0;"
     instance = ""
   }' "$out/netlist.v" > "$out/accumulators.txt"
@@ -49,7 +53,7 @@ awk -v quote="'" '
   sed 's/force \(.*\) = .*;/release \1;/' "$out/accumulators.txt"
   echo "  end"
 } > "$out/power_up.svh"
-echo "XCHECK power-up value on $(wc -l < "$out/accumulators.txt") accumulator flip-flops"
+echo "XCHECK power-up value on $(wc -l < "$out/accumulators.txt") accumulator and square flip-flops"
 
 # BUILD
 if ! iverilog -g2012 -o "$out/sim" -s reset_xcheck_tb -I "$out" "$out/netlist.v" "$out/fakeram_256x128.v" \
