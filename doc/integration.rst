@@ -32,17 +32,17 @@ The LEF is the flow's abstract with its obstructions cut to the L, two
 rectangles a layer, so the notch is free on every layer. It has no OVERLAP
 layer, because the ASAP7 technology LEF does not define one. We check it with
 a stand-in cell that fills the notch on M1 to M9 and the device layers, and
-with the pin sides. On run R18's views (release 1.4) no shape of the block
+with the pin sides. On run R20's views (release 1.5) no shape of the block
 touches the stand-in, and the pins lie 80 on the west edge, 19 on the
-notch's inner edges and 104 on the south edge (``runs/r18_checks.txt``). The
+notch's inner edges and 104 on the south edge (``runs/r20_checks.txt``). The
 flow's own abstract overlaps the stand-in, which the check shows failing.
 
 The block's constraints count the port budgets from the propagated clock at a
 reference register, which only a timer that holds the netlist can follow. Each
 resolved SDC carries that register's clock arrival at its corner in every port
 delay, so it reads in any timing tool, and at a top that holds only the timing
-view. Read back in a fresh session against the Tcl constraints, all 30,180
-setup and hold slacks of R18 agree within 0.0002 ps in both functional
+view. Read back in a fresh session against the Tcl constraints, all 30,176
+setup and hold slacks of R20 agree within 0.0002 ps in both functional
 corners, and the shift mode reads back alike.
 
 The timing views are written one corner a session from the resolved
@@ -53,17 +53,17 @@ max and the early view for min and derates neither. No input arc holds a
 driver delay: the clock and data inputs are characterized at the transition
 that the constraints' BUFx2 gives, and the top's own driver comes on top. We
 compare each view port by port with the netlist under the same constraints,
-on a top that holds one instance of the view. On R18's views every port
-group agrees within 5 ps at both corners: the largest difference is 1.13 ps
-at SS (``hrdata[7]``) and 0.75 ps at FF, and ``grp_ready`` agrees within
-0.45 ps. Each port's first cell sits within 10 um of its pin (at most 7.2 um
-on R18), so no long wire hides in a pin's capacitance. Release 1.1's views (R11) missed on
+on a top that holds one instance of the view. On R20's views every port
+group agrees within 5 ps at both corners: the largest difference is 2.19 ps
+at SS (the hold arc of ``core_rst_n``) and 1.08 ps at FF, and ``grp_ready``
+agrees within 0.89 ps. Each port's first cell sits within 10 um of its pin
+(at most 6.5 um on R20), so no long wire hides in a pin's capacitance. Release 1.1's views (R11) missed on
 ``grp_ready`` by 13.9 ps at SS and 10.5 ps at FF and on ``grp_last`` by
 6.1 ps at FF, where the placer had left the port buffers 131 and 138 um from
 the pins; a top that still holds those views should time those two ports
 flat. The clock ports are the exception to the 10 um rule: each drives its
-tree's root buffer where the tree builder placed it (``core_clk`` 93 um and
-``hclk`` 45 um from the pin on R18). The views give each clock its latency from the
+tree's root buffer where the tree builder placed it (``core_clk`` 106 um and
+``hclk`` 38 um from the pin on R20). The views give each clock its latency from the
 pin, but the hand-off check does not compare the clock ports with flat
 timing.
 
@@ -93,19 +93,19 @@ In scan shift mode both clocks run at 10 ns with ``scan_en`` and ``test_mode``
 at 1.
 
 Clock insertion delay from the clock port to the block's sinks, with the
-final extraction of run R18 (``make check-clocks``). The clock ports carry the
+final extraction of run R20 (``make check-clocks``). The clock ports carry the
 constraints' BUFx2 driving cell, which the timing views leave out:
 
 ============ ======= ============================ ==========================
 Clock        Corner  All sinks (min, mean, max)   Port registers, spread
 ============ ======= ============================ ==========================
-``core_clk`` SS      282.0, 308.3, 341.5 ps       51.4 ps
-``hclk``     SS      208.0, 215.4, 222.4 ps       14.4 ps
-``core_clk`` FF      160.0, 182.9, 203.4 ps       35.6 ps
-``hclk``     FF      115.5, 124.5, 130.6 ps       15.0 ps
+``core_clk`` SS      284.0, 314.2, 354.8 ps       50.8 ps
+``hclk``     SS      201.4, 208.8, 214.2 ps       12.8 ps
+``core_clk`` FF      165.4, 186.9, 231.3 ps       35.4 ps
+``hclk``     FF      112.5, 121.2, 128.2 ps       15.7 ps
 ============ ======= ============================ ==========================
 
-The SRAM clock pins arrive 282.0 to 317.8 ps at SS, about the register mean,
+The SRAM clock pins arrive 284.0 to 339.9 ps at SS, about the register mean,
 on buffer chains of their own. The port budgets of the block's constraints
 count from the mean arrival at its registers, so the top's clock tree should
 deliver each clock to the block's clock port with the top's own mean register
@@ -149,11 +149,11 @@ and +82.4 ps of hold at FF (``grp_mask``). ``grp_ready`` reaches the group
 former's slot registers and, through the end of a sweep, the pass
 sequencer's state, so it is the one input of the link that the block times
 through logic; the views carry that path as the pin's setup and hold arcs.
-These margins were not read again on the layout of release 1.4, whose views
-give the link within 1.1 ps of the netlist at both corners.
+These margins were not read again on the layouts of releases 1.4 and 1.5.
+R20's views give the link within 1.2 ps of the netlist at both corners.
 
-Releases 1.3 and 1.4
-~~~~~~~~~~~~~~~~~~~~
+Releases 1.3 to 1.5
+~~~~~~~~~~~~~~~~~~~
 
 Release 1.3 changed one port. ``hresp`` was tied low in release 1.2 and is
 driven by the register ``hresp_q`` through a BUFx2 at its pin from 1.3 on,
@@ -166,17 +166,21 @@ Release 1.4 changes no port. It is a new layout of the whole block with the
 outline, the pins and their order and the supply pins placed by the same
 scripts as in 1.2 and 1.3, so a top that takes 1.4 replaces the netlist,
 parasitics, timing views, LEF and GDS together. Inside the block the
-``hclk`` scan chain is two flip-flops longer than in 1.3. ``make handoff``
-and ``make check-handoff`` on R18's build passed.
+``hclk`` scan chain is two flip-flops longer than in 1.3.
+
+Release 1.5 changes no port either. It is again a new layout from the same
+outline and pin scripts, so a top replaces the netlist, parasitics, timing
+views, LEF and GDS together. The scan chains keep their lengths. ``make
+handoff`` and ``make check-handoff`` on R20's build passed.
 
 Power
 -----
 
 Each SRAM is taken as 4 mW at full read rate for the IR analysis. The block
-draws 83.6 mW at TT on the sign-off workload, 60.6 mW of it in the SRAMs
-(run R18, an estimate, see below), and its static drop is 1.13% (7.9 mV) on
-VSS and 0.79% on VDD, fed at its M9 pins. That drop counts toward the chip's
-budget of 3% per rail, so the top keeps 1.8% for its own grid to the block's
+draws 84.3 mW at TT on the sign-off workload, 60.7 mW of it in the SRAMs
+(run R20, an estimate, see below), and its static drop is 0.76% (5.3 mV) on
+VDD and 0.74% on VSS, fed at its M9 pins. That drop counts toward the chip's
+budget of 3% per rail, so the top keeps 2.2% for its own grid to the block's
 M9 straps. The supply pins
 are the M9 straps, a VDD and a VSS strap every 21.6 um, over M8 straps at
 5.4 um.
@@ -191,8 +195,8 @@ needs a lockup latch at the top. ``scan_out`` is defined only in shift mode.
 ``test_mode`` disables the SRAMs, whose read data is then unknown, so pattern
 generation must take the SRAM outputs as unknown sources in capture. The
 stitcher lists the chains and their lengths in ``scan_chains.rpt`` of the
-flow's reports. Each ``core_clk`` chain holds about 870 flip-flops and the
-``hclk`` chain 718 (run R18).
+flow's reports. Each ``core_clk`` chain holds 880 or 881 flip-flops and the
+``hclk`` chain 718 (run R20).
 
 Model estimates
 ---------------

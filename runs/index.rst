@@ -35,6 +35,8 @@ R16   ed61376  GDS, ECO,    +7.4      0.0        1.8  0        0     8,477      
                signoff
 R17   6fd68d3  GDS, signoff +4.3      0.0        5.5  0        0     8,353       60,863  r18_release14_build.rst
 R18   13b527a  GDS, signoff +5.2      0.0        9.0  0        0     8,350       60,824  r18_release14_build.rst
+R19   b0f4d75  GDS, signoff +7.2      0.0        6.1  0        0     8,492       62,633  r19_release15_build.rst
+R20   3145c9d  GDS, signoff +7.2      0.0        6.1  0        0     8,492       62,633  r19_release15_build.rst
 ===== ======== ============ ========= ========== ==== ======== ===== =========== ======= ===================================
 
 R08 and R09 (marked *) ran on the flow changes before they were committed in
@@ -51,7 +53,9 @@ base and ECO DEF files and netlists equal R15's byte for byte, so its area
 and cells are R15's. R17 and R18 are the new layout of release 1.4 from the
 tree's RTL: R17 ran ``make signoff-checks`` at dd1b20a, whose layout inputs
 equal 6fd68d3's, and R18 ran ``make final`` in a copy of R17's folder, whose
-synthesis was up to date by its hash. From R17 on, cells count the placed
+synthesis was up to date by its hash. R19 and R20 are one ``make signoff`` each
+from an empty folder, the layout of release 1.5; R20 differs from R19 only in
+the four-state reset check's script, and its layout equals R19's. From R17 on, cells count the placed
 instances of the sign-off report. Area is the standard-cell area with taps (macros excluded), and for R01 the
 synthesized standard-cell area. Cells are the placed instances without the
 macros, and for R01 the synthesized cells. R04r is the R04 database after the
