@@ -130,8 +130,7 @@ and its derivation are in `doc/plan.rst`.
 
 ## Release 1.5
 
-Release 1.5 is the commit that adds R20's release-run record and this
-section: the RTL, constraints and flow of R20
+Release 1.5 is commit 76dcf43: the RTL, constraints and flow of R20
 (3145c9d; the commits after it add only R20's records and the documents),
 the hand-off views that `make handoff` writes from R20's build, and the
 records in `runs/`. It mends one fault of release 1.4: STATUS read 0x006,
