@@ -148,9 +148,10 @@ not compared), and the timing views, the netlist and the parasitics are
 new. The scan chains keep their lengths (`hclk` chain 718). Release 1.5 is
 signed off and replaces 1.4.
 
-CI on a clean clone of fe4eb25 with an empty HOME passed 11 of 11 in 16.2
-min (placement 721 s, the bench with coverage and mutants 182 s), beside the
-`--release` run of R20, within the 20 minutes asked for.
+CI alone on a clean clone of 37d2012 with an empty HOME passed 11 of 11 in
+12.6 min (placement 554 s, the bench with coverage and mutants 149 s),
+within the 20 minutes asked for; on fe4eb25, beside the `--release` run of
+R20, it took 16.2 min.
 
 ## Release 1.4
 
