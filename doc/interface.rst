@@ -255,7 +255,8 @@ STATUS bits:
 - BUSY: a start has been taken by the core and its sweep or its masks are
   still pending.
 - FILL: the banks are being cleared after the release of ``core_rst_n``. It
-  reads 0 while the reset is asserted.
+  reads 0 from 16 ``hclk`` cycles after the assertion of ``core_rst_n`` at the
+  latest until the release.
 - CORE_RESET: ``core_rst_n`` is asserted, as seen by the register file
   through its synchronizer.
 - REPORT_OPEN: a report's first beat was accepted and its last tone is not yet
